@@ -1,0 +1,36 @@
+# lsu_tile: the specification's limits for one hardened tile
+
+kind = "block"
+kit = "asap7"
+
+# ceiling at twice the planned 24,000 cells
+cells = 48000
+
+[timing]
+max_delay_ns = 1.176
+
+# core clock, 850 MHz at SS 0.63 V 100 C
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.176
+uncertainty_ns = [0.008, 0.035]
+
+# scan shift at 100 MHz
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.035]
+
+# 3% at 1.25 times power-virus power is 2.4% at the measured power, 0.5% of it inside the tile
+[limits]
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+# power-virus activity
+[power]
+workload = "test=virus"
