@@ -1,0 +1,491 @@
+===========================
+Tourmalet-LSU specification
+===========================
+
+Tourmalet-LSU is the load-store subsystem of a CGRA with eight memory columns.
+Each column has its own speculative load-store tile, which accepts one load and
+one store every cycle, holds stores until the array commits their loop
+iteration, forwards them to younger loads and reports loads that read too
+early. The tiles share 16 KB of SRAM, built from sixteen 128 x 64 macros in
+eight word-interleaved banks, through crossbars in the top level. The block is
+built in ASAP7 and runs at 850 MHz at SS, 0.63 V, 100 C.
+
+This document is the block owner's plan. What you see at the ports and
+registers is specified, cycle by cycle, in Tourmalet-LSU interface. Figures
+marked (estimate) rest on hand calculation or on the macro's typical-only
+timing view and are replaced by measured figures as the flow produces them.
+
+
+Levels, clocks and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Item
+     - Name
+     - Notes
+   * - Top level
+     - ``tourmalet_lsu``
+     - Banks, crossbars, drain switch, APB, BIST and resets, with eight tile
+       instances and sixteen macros
+   * - Hardened partition
+     - ``lsu_tile``
+     - One per memory column, hardened once and placed eight times (the top
+       never overrides a tile parameter)
+   * - Core clock
+     - ``clk``
+     - 1.176 ns in ``func``, 10 ns in ``shift``
+   * - APB clock
+     - ``pclk``
+     - 10 ns, asynchronous to ``clk``
+   * - Modes
+     - ``func``, ``shift``
+     - ``shift`` holds ``scan_en`` and ``test_mode`` at 1 with both clocks at
+       100 MHz
+   * - Resets
+     - ``rst_n``, ``presetn``
+     - Active low, asserted asynchronously, released through a synchroniser
+       in each clock domain
+   * - Macro
+     - ``fakeregfile_128x64``
+     - ASAP7 platform 1R1W register file with a 64-bit write mask, 8.36 x
+       33.6 um, every signal pin on its west edge (M4), typical timing view
+       only
+
+Every register is rising-edge triggered and takes a synchronous, active-low
+reset from its domain's synchronised reset. The only exception is the pair of
+flops in each reset synchroniser, which clear asynchronously, because no ASAP7
+scan flop has an asynchronous reset. ``test_mode`` bypasses the synchronisers,
+so every other register is on a scan chain. SRAMs, clock gates and
+synchronisers sit behind wrappers.
+
+
+Ordering rules
+==============
+
+Every access carries an 8-bit iteration tag. Tag ``a`` is older than tag ``b``
+when ``(b - a) mod 256`` lies in 1 to 127. "Not younger than ``c``" means
+``(c - a) mod 256`` lies in 0 to 127, and "not older than ``s``" means
+``(a - s) mod 256`` lies in 0 to 127. Two accesses with the same tag are not
+ordered against each other, so a load never forwards from, and is never
+reported against, a store of its own iteration.
+
+Dependent accesses stay in one column, and no order is kept between columns.
+Within a column the rules are these:
+
+- Stores arrive in non-decreasing iteration order. After a squash of ``s`` the
+  replayed stores start again at ``s`` or later.
+- Loads may run ahead of older stores. Each load returns, byte by byte, the
+  data of the youngest store that is older than the load and covers that byte,
+  else the bank's data. All eight bytes are returned whatever the load's byte
+  enables.
+- A store that arrives after a younger load of an overlapping byte (same word
+  address, overlapping byte enables) is a misspeculation. The tile reports the
+  oldest such load's tag for replay.
+- A commit of ``c`` makes every store not younger than ``c`` drainable and
+  retires every load-history entry not younger than ``c``. The tile keeps the
+  last committed tag, with a valid bit cleared by reset, and writes a store
+  that arrives after its iteration's commit as already committed.
+- A squash of ``s`` deletes every waiting store and every load-history entry
+  not older than ``s``. It acts on accesses presented up to the cycle of the
+  squash, in the buffers and in the input registers, so that replays presented
+  from the next cycle on arrive in a clean tile.
+- A committed or draining store counts as older than every load and is never
+  squashed, whatever its tag. A drain held up by bank contention can outlive
+  the 127-tag window, and this rule keeps such a store visible to later loads.
+
+Controller rules
+----------------
+
+The array controller must keep the following rules. The tile does not check
+them, and the testbench asserts them on its own stimulus. Tourmalet-LSU
+interface, section Controller rules, gives each one in cycles at the pins.
+
+#. Loads in one cycle target distinct banks, and so do stores in one cycle.
+   Commit is global, so drains then stay aligned and each bank sees at most one
+   drain per cycle in steady state.
+#. A commit of ``c`` comes only after every load not younger than ``c`` has
+   returned its data.
+#. A commit of ``c`` comes only after every store older than ``c`` has been
+   presented and its misspeculation report time has passed. Only stores of
+   iteration ``c`` itself may arrive after the commit of ``c``.
+#. After a misspeculation report for tag ``r``, no commit of a tag not younger
+   than ``r`` is issued until a squash that covers ``r`` has followed.
+#. A squash never names a committed tag.
+#. Every live tag lies 1 to 127 after the last committed tag (or within 127 of
+   the oldest uncommitted tag before the first commit). Stores of the last
+   committed iteration itself are also allowed.
+#. At most 32 loads per column are uncommitted, the depth of the load history.
+
+Errors
+------
+
+A store that finds the buffer full, a load that finds the history full, and a
+second load to one bank in one cycle are errors. Each sets a sticky status
+flag. The store or the history entry is dropped, and the losing load's data is
+undefined. Tourmalet-LSU interface, section Requests that meet, gives the
+outcome of each.
+
+
+Tile microarchitecture
+======================
+
+A tile has a load input register and a store input register on its west edge
+(gated by the tile enable), a store buffer with its compare array and byte
+select, a load history with the misspeculation check, a drain unit with its
+credit counter, and a return pipeline that lays forwarded bytes over bank
+data. A free-running 6-bit cycle counter stamps each store with its arrival
+cycle, and the drain switch uses the stamp to grant older drains first.
+
+The store buffer has ``SB_DEPTH`` entries, planned at 32. It is a circular
+queue in arrival order, so entry order is also iteration order. Each entry
+holds the word address (11 bits), data (64), byte enables (8), tag (8), stamp
+(6) and a state (free, waiting, committed, draining). A squash frees a suffix
+of waiting entries and moves the tail back. The final ``SB_DEPTH`` is to be
+set at the first synthesis, as the value in 24 to 39 that brings the tile
+nearest 24,000 cells (see the bound under Sizes and margins). Each entry
+writes through its own clock gate.
+
+The load history has 32 entries (address, byte enables, tag and a valid bit)
+with free-slot allocation. Its depth is fixed by the controller rule on
+uncommitted loads, not by ``SB_DEPTH``.
+
+Load pipeline
+-------------
+
+A load presented in cycle 0 is captured at edge 1. Edge ``k`` ends cycle
+``k - 1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Edge
+     - Tile
+     - Top
+   * - 1
+     - West input register
+     -
+   * - 2
+     - Match against every entry (address, age, byte), registered per entry
+       and byte. East request register (``xb_ld_*``). History entry written
+     -
+   * - 3
+     - Select of the youngest older match per byte, forwarded bytes and mask
+       registered
+     - Bank read address register (request crossbar)
+   * - 4
+     - Forwarded bytes in a delay line
+     - Macro samples the read address
+   * - 5
+     -
+     - Bank output register, upper or lower macro chosen by the delayed
+       ``addr[10]``
+   * - 6
+     -
+     - Read crossbar register at the tile's east edge
+   * - 7
+     - East input register for bank data
+     -
+   * - 8
+     - West output register, forwarded bytes laid over bank bytes
+     -
+
+Every load, forwarded or not, returns its data 8 cycles after it is presented,
+which is within the specification's limit of 9. Bank ``b`` holds the words
+with ``addr[2:0] = b``, the macro row is ``addr[9:3]`` and ``addr[10]``
+selects the upper macro of the pair.
+
+A store presented in cycle ``t`` sits in the input register in cycle ``t+1``
+and is written at the buffer's tail at edge ``t+2``. It takes part in the match
+of loads presented from cycle ``t+1`` on. The misspeculation check runs in
+cycle ``t+1`` against every history entry and against the load in the input
+register, which is the load presented in cycle ``t``. Hits and tag distances
+are registered at edge ``t+2``, and the oldest hit drives the report register
+at edge ``t+3``. A load presented in cycle ``t+1`` or later forwards from the
+store and is never reported against it.
+
+The select reads the entries that the match chose one cycle earlier, so no
+entry may change between the two. An entry whose release is registered in
+cycle ``m`` takes no part in the match of cycle ``m`` and can be rewritten at
+edge ``m+1``. Its acknowledgment therefore comes after the macro write, so the
+bank read of any load matched in cycle ``m`` (edge ``m+3``) already sees the
+store.
+
+Drain path
+----------
+
+The drain unit loads the oldest committed entry into the drain register when
+its credit counter is non-zero. The entry becomes draining and keeps
+forwarding until its acknowledgment. The drain passes a top input register and
+the tile's 8-entry queue in the drain switch, and the bank arbiter grants it
+three edges after it left the tile at the earliest. The grant loads the bank
+write register and pulses the tile's credit. The macro takes the write at the
+next edge, when the acknowledgment pulses. Credits and acknowledgments are
+separate one-cycle pulses from registers in the top, each registered again at
+the tile's east edge. Tourmalet-LSU interface, section Drain credit and
+acknowledgment loops, gives the loops edge by edge.
+
+The stamp of a store is the value of the tile's 6-bit cycle counter in the
+cycle the store was presented. Every tile's counter leaves reset at the same
+edge, so stamps compare across columns. Each bank arbiter considers the queue
+heads that target it. A head is eligible when no other requesting head has an
+older stamp (stamp ``i`` is older than ``j`` when ``(j - i) mod 64`` lies in 1
+to 31), and every head is eligible if that rule leaves none. The grant goes to
+the first eligible column at or after the bank's round-robin pointer, counting
+upward with wrap, and the pointer then moves to the column after the granted
+one. Oldest-first granting keeps two columns that alternate between banks one
+entry out of phase from locking into two-thirds throughput.
+
+
+Top microarchitecture
+=====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Function
+   * - Request crossbar
+     - Each tile's request runs on a north-south bus. Bank ``b`` takes the
+       lowest column whose request has ``addr[2:0] = b`` into its read address
+       register. A second request to the bank in that cycle sets the bank's
+       sticky conflict flag, and the other load's data is undefined
+   * - Banks
+     - Eight banks of two macros. The read address register drives both
+       macros, with the read enable on the selected one only. Byte enables
+       expand to the 64-bit write mask. One read and one write per bank per
+       cycle
+   * - Read crossbar
+     - Each bank's output register drives a north-south bus. The register at
+       each tile's east edge selects the bank named by that tile's delayed
+       request
+   * - Drain switch
+     - At mid-height of the top column. One input register and one 8-entry
+       queue per tile, one arbiter and write register per bank, credit and
+       acknowledgment registers per tile
+   * - Controller inputs
+     - ``ctl_cmt_*`` and ``ctl_sq_*`` are registered beside their pins and
+       broadcast to every tile in the next cycle. ``col_*`` and ``ctl_mis_*``
+       connect the top's ports straight to the tile ports
+   * - APB slave and registers
+     - The slave runs on ``pclk`` and forwards each access to the register
+       file on ``clk`` as one four-phase level handshake, request and
+       acknowledgment each through a two-flop synchroniser
+   * - BIST
+     - March C- on all sixteen macros in parallel, then a masked-write check.
+       Started and read over APB. While it runs the tiles are disabled and
+       drain grants are held
+   * - Resets
+     - A synchroniser and two plain flops per reset in each domain, and one
+       more register per tile for the tile reset
+
+A read and a write to one macro address in one cycle return the old data.
+The project's macro model behaves the same way.
+
+The registers live in the core domain, so what APB reads back is what the
+core uses. Both halves of the handshake are reset by either reset, each reset
+synchronised into the other domain, so a reset of one side abandons a
+transfer cleanly and a write never takes effect twice.
+
+
+Floorplan
+=========
+
+Data flows west to east and back. The tiles stack north-south along the west
+edge of the die, with a channel of at most 10 um between them. East of them
+runs the top-logic column, which carries the north-south crossbar buses, the
+drain switch at mid-height and the APB and BIST logic. The macro column sits
+at the east edge, sixteen macros stacked north-south in R0 so that their pins
+face the top logic, and the two macros of bank ``k`` sit beside tile ``k``.
+A strip of about 5 um between the die's west edge and the tiles carries the
+pin connections and the commit and squash broadcast.
+
+.. list-table:: Planned outline (estimate until the first placed run)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Size
+   * - Tile
+     - 105 x 70 um, long side east-west
+   * - Tile pitch
+     - 80 um (70 um tile and 10 um channel)
+   * - Top-logic column
+     - about 45 um wide
+   * - Macro column
+     - 8.36 um of macro with its halo, at the east edge
+   * - Die
+     - about 170 x 640 um
+
+Inside the tile the request and store inputs, the read data outputs and the
+controller ports are on the west edge. Bank-side ports, clock, reset and scan
+are on the east edge. The store buffer and compare array sit in the middle,
+the load history near the west edge and the return pipeline along the path
+from east to west.
+
+On the die, PE-column and controller pins are on the west edge in front of
+their tile's pins, with ``ctl_cmt_*`` and ``ctl_sq_*`` at mid-height beside
+their registers. APB, scan, test, ``pclk``, ``presetn`` and ``rst_n`` are on
+the south edge. ``clk`` enters at mid-height on the east edge, between the
+macros of banks 3 and 4.
+
+
+Clocking
+========
+
+The top clock tree is a north-south trunk in the top-logic column with one tap
+per tile row. Each tap drives the tile's clock pin, the row's top registers
+and its two macros. The top registers are balanced against the tile's own
+insertion delay, which the tile's timing view gives, so that skew across the
+hierarchy stays within the specification's 100 ps.
+
+The macros are clocked about 50 ps ahead of their bank registers. That meets
+the macros' 50 ps hold requirement on all 144 inputs of each macro (2,304 in
+all) without a buffer on each, and gives the macro read path the same margin
+toward the bank output register. The project's flat timing and skew scripts
+measure the offset.
+
+Every clock gate is an integrated clock gate behind the clock-gate wrapper,
+and ``scan_en`` opens every gate in ``shift``.
+
+
+Power
+=====
+
+The tile has M1 and M2 follow-pin rails, M5 and M6 straps, and its supply pins
+on M6. It routes signals on M1 to M6. The top adds M7 straps over the whole
+die, which connect to the tile pins and to the macro grids (M5 over the
+macros' M4 pins), and M8 and M9 straps fed from bumps. Each rail has its bumps
+at 50 um pitch over the whole die, the macro column included, about 40 per rail
+(estimate). Each bump is a 16 um pad, and the IR analysis feeds each rail at
+the M9 strap points under each pad. The top routes signals on M1 to M7.
+
+The specification's IR limit is 3% per rail at 1.25 times the power-virus
+power. Static drop scales with current, so the limit at the measured power is
+3% / 1.25 = 2.4%. It is shared as 0.5% inside the tile and 1.9% from the bumps
+to the tile pins and top cells, because the drops of the two levels add. The
+tile's own drop is about 0.1 to 0.2% (estimate), while the macro column alone
+costs the top about 1.8% with one feed point per bump (estimate, 24 mW over a
+50 x 560 um column). Each macro is taken at 1.5 mW, an estimate, which is about
+5 W/mm2 over its 281 um2.
+
+The compare array is the expected hot spot, and its straps compete with its
+M5 and M6 fan-in. Straps and vias are added there, and clock buffers spread,
+after the first power-virus IR map. Per-rail IR maps are kept from the first
+and from the final run.
+
+
+Sizes and margins
+=================
+
+Tile area and outline
+---------------------
+
+About 4,900 scan flops and the compare array give about 3,400 um2 of cells at
+synthesis (estimate). ASAP7 grows 8 to 24% through placement, clock tree and
+repair, so the routed cell area is 3,700 to 4,200 um2. At 56% utilisation that
+needs 6,600 to 7,500 um2. A 1.5:1 rectangle of 105 x 70 um gives 7,350 um2,
+which puts the upper end of the growth at 56% and the lower end at 50%. The
+first placed run sets the final outline so that the routed area sits at 56%.
+The tile and top cell counts are to be set at the first synthesis, against the
+planned 24,000 per tile and 17,000 for the top (the drain queues and repeaters
+may take the top to 21,000 to 25,000).
+
+Pitch and die
+-------------
+
+The tile pitch must hold one bank pair, 2 x 33.6 = 67.2 um, with its halo.
+A 70 um tile and a 10 um channel give 80 um, which leaves 12.8 um per row for
+macro halos. Eight rows with seven channels take 8 x 70 + 7 x 10 = 630 um, and
+5 um edge margins give a die height of 640 um.
+
+The die width is about 5 + 105 + 45 + 15 = 170 um (west strip, tile, top-logic
+column, macro with halo and edge margin). The top-logic column is sized by its
+north-south wires. At mid-height about 96 request wires, 512 read-data wires,
+about 360 drain wires from one half of the tiles and about 550 bank write
+wires from the drain switch cross one line, about 1,500 in all (estimate).
+With about half of the vertical M3, M5 and M7 tracks free of straps and cells
+(about 32 per um), they need about 47 um.
+
+Port budgets
+------------
+
+The tile's port budgets come from the top's wires, so that the two levels
+close on the same paths as the flat design. Input and output delays are given
+against the 1.176 ns period with 35 ps of setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - Tile ports
+     - Budget
+     - Derivation
+   * - ``col_*`` in and out
+     - 530 ps
+     - 470 ps outside the die plus about 60 ps of top buffer and wire across
+       the west strip (estimate)
+   * - ``ctl_cmt_*``, ``ctl_sq_*``
+     - 450 ps
+     - From the top's register at mid-height, up to about 320 um of broadcast
+       (about 160 to 180 ps) plus clock-to-output and buffers (estimate)
+   * - ``ctl_mis_*``
+     - 650 ps
+     - 590 ps outside the die plus about 60 ps in the top
+   * - East outputs (``xb_ld_*``, ``xb_dr_*``, ``sts_*``)
+     - 700 ps
+     - About 500 to 560 um of top bus from tile 0 to bank 7, decode and mux,
+       about 490 to 650 ps (estimate)
+   * - ``xb_dr_credit``, ``xb_dr_ack``, ``cfg_*``
+     - 550 ps
+     - From the drain switch and register file at mid-height, up to about
+       320 um
+   * - ``xb_rd_data``, ``rst_n``
+     - 300 ps
+     - From a top register beside the tile's east edge
+
+Putting the controller inputs through a top register costs one cycle but
+keeps the 590 ps outside the die and the broadcast in separate cycles. Without
+it, 1,176 - 35 - 590 = 551 ps would have to cover the broadcast to all eight
+tiles and the commit and squash compare in every entry.
+
+Credit loop
+-----------
+
+A drain at edge ``D`` gets its credit back into the counter at edge ``D+5`` and
+the counter allows the next drain at edge ``D+6``, so the loop is 6 cycles when
+the grant comes at once. One drain per cycle therefore keeps 6 credits in
+flight. Each tile has 8, so a tile keeps draining every cycle through two lost
+arbitrations. The 8-entry queue never overflows, because a tile never has more
+than 8 drains outstanding.
+
+Store buffer depth
+------------------
+
+Take the power-virus pattern, in which every column presents the load and the
+store of one iteration in each cycle, and the controller commits the iteration
+presented in cycle ``i`` in cycle ``i + K``. The commit reaches the tile in the
+next cycle, so the load's history entry retires at edge ``i + K + 2``. The
+store is committed at the same edge, drained at ``i + K + 3``, granted at
+``i + K + 6`` and freed at ``i + K + 9``, seven edges after its load. The
+history then holds ``K`` loads and the buffer ``K + 7`` stores. The history
+bounds ``K`` at 32, so a full buffer without a history overflow needs
+``SB_DEPTH`` of at most 32 + 7 = 39. With ``SB_DEPTH`` at 32 the power-virus
+run fills the buffer with ``K`` = 25.
+
+The controller rules give the lower end of ``K``. A load returns in cycle
+``i + 8``, so ``K`` is at least 8, and a buffer of 24 is filled with ``K`` = 17.
+
+Timing margins
+--------------
+
+The setup uncertainty is 35 ps and the hold uncertainty 8 ps, with 5% derates
+early and late on cells and nets and 10% on the macro. At most 25% of the
+cells at each level are SLVT. The one-cycle match is the tile's critical path,
+and the bank data path crosses the read crossbar in cycle 5 and the full tile
+width in cycle 7. The macro's 218 ps clock-to-output comes from its typical
+view only, so slack on the macro paths is an estimate.

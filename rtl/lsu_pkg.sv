@@ -1,0 +1,31 @@
+// Tourmalet-LSU shared constants
+
+package lsu_pkg;
+
+  // tile sizes
+  localparam int SB_DEPTH = 32;
+  localparam int LH_DEPTH = 32;
+  localparam int CREDITS = 8;
+
+  // access fields
+  localparam int ADDR_W = 11;
+  localparam int DATA_W = 64;
+  localparam int BE_W = 8;
+  localparam int ITER_W = 8;
+  localparam int STAMP_W = 6;
+
+  // top organisation
+  localparam int COLUMNS = 8;
+  localparam int BANKS = 8;
+  localparam int TILE_SCAN_CHAINS = 4;
+  localparam int SCAN_CHAINS = 40;
+
+  // APB register offsets
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_BIST_CTRL = 12'h00C;
+  localparam logic [11:0] REG_BIST_STATUS = 12'h010;
+  localparam logic [31:0] ID_VALUE = 32'h544C_0001;
+
+endpackage
