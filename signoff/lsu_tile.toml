@@ -1,0 +1,86 @@
+include = "signoff/lsu_tile.limits.toml"
+design = "designs/lsu_tile.json"
+
+[files]
+synth = "build/lsu_tile/synth/1_synth.v"
+odb = "build/lsu_tile/final/6_final.odb"
+gds = "build/lsu_tile/final/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lsu_tile.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lsu_tile.sdc"]
+vars = { MODE = "shift" }
+
+# PE-column ports: 470 ps outside the top plus the top's buffer and wire
+[[timing.port]]
+name = "col_*"
+modes = ["func"]
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.530]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# commit and squash from the top's registers, misspeculation out to the top's pins
+[[timing.port]]
+name = "ctl_*"
+modes = ["func"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.650]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# bank read data from the top's register at the tile's east edge
+[[timing.port]]
+name = "xb_rd_data*"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# requests and drains out over up to 500 um of top bus; credits, acknowledgments and configuration in
+[[timing.port]]
+name = "xb_*"
+modes = ["func"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.700]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.550]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "sts_*"
+modes = ["func"]
+output_ns = [0.0, 0.700]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# every port in scan shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# clock, reset and scan enable in func
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# the banks around the tile in the top's bench
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
