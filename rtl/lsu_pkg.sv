@@ -3,7 +3,7 @@
 package lsu_pkg;
 
   // tile sizes
-  localparam int SB_DEPTH = 32;
+  localparam int SB_DEPTH = 38;
   localparam int LH_DEPTH = 32;
   localparam int CREDITS = 8;
 
@@ -27,5 +27,23 @@ package lsu_pkg;
   localparam logic [11:0] REG_BIST_CTRL = 12'h00C;
   localparam logic [11:0] REG_BIST_STATUS = 12'h010;
   localparam logic [31:0] ID_VALUE = 32'h544C_0001;
+
+  // A tag is not younger than the reference when (reference - tag) mod 256 is below
+  // 128. Commit and squash tags arrive late in the cycle, so the difference is split
+  // in two halves. Both upper results are formed at once, and the borrow of the lower
+  // half picks one.
+  function automatic logic not_younger(input logic [ITER_W-1:0] tag, input logic [ITER_W-1:0] reference);
+    logic [ITER_W/2-1:0] upper;
+    logic [ITER_W/2-1:0] upper_borrow;
+    logic lower_borrow;
+
+    // subtract the halves
+    lower_borrow = reference[ITER_W/2-1:0] < tag[ITER_W/2-1:0];
+    upper = reference[ITER_W-1:ITER_W/2] - tag[ITER_W-1:ITER_W/2];
+    upper_borrow = reference[ITER_W-1:ITER_W/2] - tag[ITER_W-1:ITER_W/2] - (ITER_W/2)'(1);
+
+    // take the sign of the difference
+    return lower_borrow ? ~upper_borrow[ITER_W/2-1] : ~upper[ITER_W/2-1];
+  endfunction
 
 endpackage

@@ -30,8 +30,10 @@ module lsu_load_history
   localparam int LEVELS = $clog2(SLOTS);
   localparam int CANDIDATES = SLOTS + 1;
   localparam int DISTANCE_W = ITER_W - 1;
+  localparam int LOW_W = 4;
 
   // entry storage
+  logic [SLOTS-1:0] recorded;
   logic [SLOTS-1:0] entry_valid;
   logic [ADDR_W-1:0] entry_addr [SLOTS];
   logic [BE_W-1:0] entry_be [SLOTS];
@@ -43,17 +45,15 @@ module lsu_load_history
   logic [SLOTS-1:0] free;
   logic [SLOTS-1:0] free_below [LEVELS+1];
   logic [SLOTS-1:0] pick;
+  logic [SLOTS-1:0] pick_q;
   logic [SLOTS-1:0] write;
-  logic [SLOTS-1:0] record;
   logic spare;
   logic released;
-  logic load_record;
 
   // load and store in the input registers
-  logic [ITER_W-1:0] load_squash_distance;
-  logic [ITER_W-1:0] store_squash_distance;
   logic load_accept;
   logic store_check;
+  logic store_squashed;
 
   // check candidates, entries then the load in the input register
   logic [CANDIDATES-1:0] hit;
@@ -65,15 +65,12 @@ module lsu_load_history
   logic [ITER_W-1:0] store_iter_q;
 
   // drop squashed accesses in the input registers
-  assign load_squash_distance = ld_iter - sq_iter;
-  assign store_squash_distance = st_iter - sq_iter;
-  assign load_accept = ld_valid & ~(sq_valid & ~load_squash_distance[ITER_W-1]);
-  assign store_check = mis_enable & st_valid & ~(sq_valid & ~store_squash_distance[ITER_W-1]);
+  assign load_accept = ld_valid & ~(sq_valid & not_younger(sq_iter, ld_iter));
+  assign store_check = mis_enable & st_valid;
+  assign store_squashed = sq_valid & not_younger(sq_iter, st_iter);
 
   // compare every entry
   for (genvar i = 0; i < SLOTS; i++) begin : g_entry
-    logic [ITER_W-1:0] commit_distance;
-    logic [ITER_W-1:0] squash_distance;
     logic [ITER_W-1:0] store_distance;
     logic gated_clk;
     logic [ADDR_W-1:0] addr;
@@ -81,23 +78,21 @@ module lsu_load_history
     logic [ITER_W-1:0] iter;
 
     // retire tags not younger than the commit
-    assign commit_distance = cmt_iter - entry_iter[i];
-    assign retire[i] = cmt_valid & ~commit_distance[ITER_W-1];
+    assign retire[i] = cmt_valid & not_younger(entry_iter[i], cmt_iter);
 
     // delete tags not older than the squash
-    assign squash_distance = entry_iter[i] - sq_iter;
-    assign remove[i] = sq_valid & ~squash_distance[ITER_W-1];
+    assign remove[i] = sq_valid & not_younger(sq_iter, entry_iter[i]);
 
     // hit on a younger overlapping load
     assign store_distance = entry_iter[i] - st_iter;
     assign distance[i] = store_distance[DISTANCE_W-1:0];
     assign hit[i] = store_check
                   & entry_valid[i]
-                  & ~remove[i]
                   & (entry_addr[i] == st_addr)
                   & (|(entry_be[i] & st_be))
                   & ~store_distance[ITER_W-1]
-                  & (|store_distance);
+                  & (|store_distance)
+                  & ~(remove[i] | store_squashed);
 
     // gate the entry write
     lsu_clock_gate u_gate (
@@ -130,18 +125,24 @@ module lsu_load_history
   // enables see no commit or squash. A slot written without its valid bit stays free.
   assign write = pick & {SLOTS{ld_valid}};
 
-  // record the load while fewer than LH_DEPTH stay valid
+  // find whether a slot stays spare or is released
   assign spare = |(free & free_below[LEVELS]);
   assign released = |(entry_valid & (retire | remove));
-  assign load_record = load_accept & (spare | released);
-  assign record = pick & {SLOTS{load_record}};
+
+  // The valid bits take every accepted load into the picked slot. If the history
+  // had no room, the overflow pulse clears that slot again in the next cycle. This
+  // keeps the OR over all entries, which waits for commit and squash, off the
+  // valid bits.
+  assign entry_valid = recorded & ~(pick_q & {SLOTS{overflow}});
 
   // update entry valid bits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      entry_valid <= '0;
+      recorded <= '0;
+      pick_q <= '0;
     end else begin
-      entry_valid <= (entry_valid & ~retire & ~remove) | record;
+      recorded <= (entry_valid & ~retire & ~remove) | (pick & {SLOTS{load_accept}});
+      pick_q <= pick;
     end
   end
 
@@ -160,11 +161,12 @@ module lsu_load_history
   assign load_distance = ld_iter - st_iter;
   assign distance[SLOTS] = load_distance[DISTANCE_W-1:0];
   assign hit[SLOTS] = store_check
-                       & load_accept
                        & (ld_addr == st_addr)
                        & (|(ld_be & st_be))
                        & ~load_distance[ITER_W-1]
-                       & (|load_distance);
+                       & (|load_distance)
+                       & load_accept
+                       & ~store_squashed;
 
   // register hits and distances
   always_ff @(posedge clk) begin
@@ -182,7 +184,8 @@ module lsu_load_history
 
   // report the oldest hit
   lsu_lh_oldest #(
-    .CANDIDATES (CANDIDATES)
+    .CANDIDATES (CANDIDATES),
+    .LOW_W      (LOW_W)
   ) u_oldest (
     .clk       (clk),
     .rst_n     (rst_n),

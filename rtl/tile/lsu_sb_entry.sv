@@ -35,8 +35,6 @@ module lsu_sb_entry
 
   logic gated_clk;
   logic [ITER_W-1:0] iter;
-  logic [ITER_W-1:0] squash_distance;
-  logic [ITER_W-1:0] commit_distance;
   logic [ITER_W-1:0] load_distance;
   logic commit_hit;
   logic keep;
@@ -62,12 +60,10 @@ module lsu_sb_entry
   end
 
   // delete a waiting store not older than the squash
-  assign squash_distance = iter - sq_iter;
-  assign remove = sq_valid & valid & ~committed & ~squash_distance[ITER_W-1];
+  assign remove = sq_valid & valid & ~committed & not_younger(sq_iter, iter);
 
   // commit a store not younger than the commit
-  assign commit_distance = cmt_iter - iter;
-  assign commit_hit = cmt_valid & ~commit_distance[ITER_W-1];
+  assign commit_hit = cmt_valid & not_younger(iter, cmt_iter);
 
   // keep the entry unless released or squashed
   assign keep = valid & ~released & ~remove;

@@ -12,40 +12,46 @@ module lsu_sb_select
   output logic                         fwd_mask
 );
 
-  localparam int LEVELS = $clog2(SB_DEPTH);
+  localparam int LEAVES = 1 << $clog2(SB_DEPTH);
 
-  logic [SB_DEPTH-1:0] wrapped;
-  logic [SB_DEPTH-1:0] straight;
-  logic [SB_DEPTH-1:0] wrapped_above [LEVELS+1];
-  logic [SB_DEPTH-1:0] straight_above [LEVELS+1];
-  logic any_wrapped;
-  logic [SB_DEPTH-1:0] pick;
-  logic [SB_DEPTH-1:0] column [8];
-  logic [7:0] selected;
+  // The select is a tree of 2:1 muxes over neighbouring entry ranges, numbered as a
+  // heap: node 1 covers every entry, node n has the lower half 2n and the upper
+  // half 2n+1, and entry e is leaf LEAVES+e.
+  logic [2*LEAVES-1:1] any_match;
+  logic [2*LEAVES-1:2] any_wrapped;
+  logic [7:0] youngest [2*LEAVES-1:1];
 
-  // Entries below the head were written after the queue wrapped, so they are
-  // younger than every entry from the head upward.
-  assign wrapped = match & ~from_head;
-  assign straight = match & from_head;
-
-  // find younger matches in each part
-  assign wrapped_above[0] = wrapped >> 1;
-  assign straight_above[0] = straight >> 1;
-  for (genvar level = 0; level < LEVELS; level++) begin : g_prefix
-    assign wrapped_above[level+1] = wrapped_above[level] | (wrapped_above[level] >> (1 << level));
-    assign straight_above[level+1] = straight_above[level] | (straight_above[level] >> (1 << level));
-  end
-  assign any_wrapped = wrapped[0] | wrapped_above[LEVELS][0];
-
-  // take the youngest match
-  assign pick = (wrapped & ~wrapped_above[LEVELS]) | (straight & ~straight_above[LEVELS] & {SB_DEPTH{~any_wrapped}});
-
-  // select the byte with an AND-OR mux
-  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_bit
-    for (genvar entry = 0; entry < SB_DEPTH; entry++) begin : g_entry
-      assign column[bit_index][entry] = data[entry][bit_index];
+  // mark the leaves
+  for (genvar entry = 0; entry < LEAVES; entry++) begin : g_leaf
+    if (entry >= SB_DEPTH) begin : g_unused
+      assign any_match[LEAVES+entry] = 1'b0;
+      assign any_wrapped[LEAVES+entry] = 1'b0;
+      assign youngest[LEAVES+entry] = '0;
+    end else if (entry == 0) begin : g_first
+      // Every mux takes its lower half when nothing matches, so the tree then
+      // returns entry 0. Clear that byte so the select register reads zero.
+      assign any_match[LEAVES] = match[0];
+      assign any_wrapped[LEAVES] = match[0] & ~from_head[0];
+      assign youngest[LEAVES] = data[0] & {8{match[0]}};
+    end else begin : g_entry
+      // Entries below the head were written after the queue wrapped, so they are
+      // younger than every entry from the head upward.
+      assign any_match[LEAVES+entry] = match[entry];
+      assign any_wrapped[LEAVES+entry] = match[entry] & ~from_head[entry];
+      assign youngest[LEAVES+entry] = data[entry];
     end
-    assign selected[bit_index] = |(column[bit_index] & pick);
+  end
+
+  // keep the younger half at each node
+  for (genvar node = 1; node < LEAVES; node++) begin : g_node
+    logic take_upper;
+
+    assign take_upper = any_wrapped[2*node+1] | (any_match[2*node+1] & ~any_wrapped[2*node]);
+    assign any_match[node] = any_match[2*node] | any_match[2*node+1];
+    assign youngest[node] = take_upper ? youngest[2*node+1] : youngest[2*node];
+    if (node > 1) begin : g_wrapped
+      assign any_wrapped[node] = any_wrapped[2*node] | any_wrapped[2*node+1];
+    end
   end
 
   // register the forwarded byte
@@ -54,8 +60,8 @@ module lsu_sb_select
       fwd_data <= '0;
       fwd_mask <= 1'b0;
     end else begin
-      fwd_data <= selected;
-      fwd_mask <= |match;
+      fwd_data <= youngest[1];
+      fwd_mask <= any_match[1];
     end
   end
 

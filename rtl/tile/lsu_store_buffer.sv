@@ -58,9 +58,6 @@ module lsu_store_buffer
   logic ack_q;
   logic [ITER_W-1:0] last_commit;
   logic last_commit_valid;
-  logic [ITER_W-1:0] store_squash_distance;
-  logic [ITER_W-1:0] store_commit_distance;
-  logic [ITER_W-1:0] store_last_distance;
   logic store_keep;
   logic store_committed;
   logic tail_busy;
@@ -100,13 +97,10 @@ module lsu_store_buffer
 
   // Stores arrive in iteration order, so a store that survives the squash
   // never meets a squash that frees entries. The tail logic relies on this.
-  assign store_squash_distance = st_iter - sq_iter;
-  assign store_keep = st_valid & ~(sq_valid & ~store_squash_distance[ITER_W-1]);
+  assign store_keep = st_valid & ~(sq_valid & not_younger(sq_iter, st_iter));
 
   // write the store committed if not younger than this or the last commit
-  assign store_commit_distance = cmt_iter - st_iter;
-  assign store_last_distance = last_commit - st_iter;
-  assign store_committed = (cmt_valid & ~store_commit_distance[ITER_W-1]) | (last_commit_valid & ~store_last_distance[ITER_W-1]);
+  assign store_committed = (cmt_valid & not_younger(st_iter, cmt_iter)) | (last_commit_valid & not_younger(st_iter, last_commit));
 
   // write at the tail if free or released in this cycle
   assign write = tail & (~valid | released) & {SB_DEPTH{store_keep}};
