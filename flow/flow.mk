@@ -1,0 +1,100 @@
+# Tourmalet-LSU flow through global placement
+#
+# make -f flow/flow.mk tile-place     synthesis, floorplan and global placement of lsu_tile
+# make -f flow/flow.mk top-place      the same for tourmalet_lsu, on the tile's views
+# Each stage saves its database under build/LEVEL/ and reruns only when its inputs change.
+
+LSU_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 8
+OPENROAD ?= openroad
+
+# The platform overwrites DONT_USE_CELLS, so the full list goes on make's command line.
+# DFFHQx4 has no scan twin.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)'
+RESULTS = orfs/results/asap7/$(1)/base
+
+TILE = $(LSU_ROOT)/build/lsu_tile
+TOP = $(LSU_ROOT)/build/tourmalet_lsu
+TILE_ORFS = $(ORFS) DESIGN_CONFIG=$(LSU_ROOT)/flow/lsu_tile/config.mk WORK_HOME=$(TILE)/orfs
+TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(LSU_ROOT)/flow/tourmalet_lsu/config.mk WORK_HOME=$(TOP)/orfs
+
+COMMON_RTL = $(LSU_ROOT)/rtl/lsu_pkg.sv $(wildcard $(LSU_ROOT)/rtl/common/*.sv)
+TILE_RTL = $(COMMON_RTL) $(wildcard $(LSU_ROOT)/rtl/tile/*.sv)
+TOP_RTL = $(COMMON_RTL) $(wildcard $(LSU_ROOT)/rtl/top/*.sv)
+SYNTH_INPUTS = $(LSU_ROOT)/flow/synth.tcl
+FLOORPLAN_INPUTS = $(LSU_ROOT)/flow/floorplan.py $(LSU_ROOT)/flow/scan_swap.tcl
+
+.PHONY: tile-synth tile-floorplan tile-place tile-views top-synth top-floorplan top-place
+
+tile-synth: $(TILE)/synth.v
+tile-floorplan: $(TILE)/floorplan.odb
+tile-place: $(TILE)/placed.odb
+tile-views: $(TILE)/lsu_tile.lef
+top-synth: $(TOP)/synth.v
+top-floorplan: $(TOP)/floorplan.odb
+top-place: $(TOP)/placed.odb
+
+# Tile synthesis
+$(TILE)/synth.v: $(TILE_RTL) $(SYNTH_INPUTS) $(LSU_ROOT)/flow/lsu_tile/config.mk
+	mkdir -p $(TILE)
+	$(TILE_ORFS) clean_synth synth
+	cp $(TILE)/$(call RESULTS,lsu_tile)/1_synth.odb $(TILE)/synth.odb
+	cp $(TILE)/$(call RESULTS,lsu_tile)/1_2_yosys.v $@
+
+# Tile floorplan, power grid and scan swap
+# The constraints enter here, so a change to them reruns neither synthesis nor ABC.
+$(TILE)/floorplan.odb: $(TILE)/synth.v $(FLOORPLAN_INPUTS) $(LSU_ROOT)/flow/lsu_tile/pdn.tcl $(LSU_ROOT)/constraints/lsu_tile.sdc
+	cp $(LSU_ROOT)/constraints/lsu_tile.sdc $(TILE)/$(call RESULTS,lsu_tile)/1_2_yosys.sdc
+	$(TILE_ORFS) do-1_synth
+	cp $(TILE)/$(call RESULTS,lsu_tile)/1_synth.odb $(TILE)/synth.odb
+	$(OPENROAD) -python -exit $(LSU_ROOT)/flow/floorplan.py lsu_tile $(TILE)/synth.odb $(TILE)
+	$(TILE_ORFS) do-floorplan
+	cp $(TILE)/$(call RESULTS,lsu_tile)/2_floorplan.odb $@
+
+# Tile placement, buffering and setup repair
+# The repaired database replaces the flow's placed one, so the clock tree starts from it.
+$(TILE)/placed.odb: $(TILE)/floorplan.odb $(LSU_ROOT)/flow/report_place.tcl
+	$(TILE_ORFS) do-place
+	$(TILE_ORFS) do-3_6_place_repair_timing
+	cp $(TILE)/$(call RESULTS,lsu_tile)/3_6_place_repair_timing.odb $(TILE)/$(call RESULTS,lsu_tile)/3_place.odb
+	cp $(TILE)/$(call RESULTS,lsu_tile)/3_6_place_repair_timing.odb $@
+
+# Tile views for the top
+# Each corner's view is written in a session of its own, so that the fast view does not
+# take the slow clock-to-output. Views from the placed tile are estimates until the
+# routed tile replaces them (TILE_STAGE=6_final).
+TILE_STAGE ?= 3_place
+$(TILE)/lsu_tile.lef: $(TILE)/placed.odb
+	$(TILE_ORFS) ABSTRACT_SOURCE=$(TILE_STAGE) CORNERS=slow do-generate_abstract
+	$(TILE_ORFS) ABSTRACT_SOURCE=$(TILE_STAGE) CORNERS=fast do-generate_abstract
+	cp $(TILE)/$(call RESULTS,lsu_tile)/lsu_tile_slow.lib $(TILE)/lsu_tile_slow.lib
+	cp $(TILE)/$(call RESULTS,lsu_tile)/lsu_tile_fast.lib $(TILE)/lsu_tile_fast.lib
+	cp $(TILE)/$(call RESULTS,lsu_tile)/lsu_tile.lef $@
+
+# Top synthesis
+# The tile's views are only needed to exist here: synthesis reads the tile's pins, and the
+# floorplan reads its outline.
+$(TOP)/synth.v: $(TOP_RTL) $(SYNTH_INPUTS) $(LSU_ROOT)/flow/tourmalet_lsu/config.mk | $(TILE)/lsu_tile.lef
+	mkdir -p $(TOP)
+	$(TOP_ORFS) clean_synth synth
+	cp $(TOP)/$(call RESULTS,tourmalet_lsu)/1_synth.odb $(TOP)/synth.odb
+	cp $(TOP)/$(call RESULTS,tourmalet_lsu)/1_2_yosys.v $@
+
+# Top floorplan, macros, power grid and scan swap
+$(TOP)/floorplan.odb: $(TOP)/synth.v $(FLOORPLAN_INPUTS) $(LSU_ROOT)/flow/tourmalet_lsu/pdn.tcl $(LSU_ROOT)/constraints/tourmalet_lsu.sdc $(TILE)/lsu_tile.lef
+	cp $(LSU_ROOT)/constraints/tourmalet_lsu.sdc $(TOP)/$(call RESULTS,tourmalet_lsu)/1_2_yosys.sdc
+	$(TOP_ORFS) do-1_synth
+	cp $(TOP)/$(call RESULTS,tourmalet_lsu)/1_synth.odb $(TOP)/synth.odb
+	$(OPENROAD) -python -exit $(LSU_ROOT)/flow/floorplan.py tourmalet_lsu $(TOP)/synth.odb $(TOP)
+	$(TOP_ORFS) do-floorplan
+	cp $(TOP)/$(call RESULTS,tourmalet_lsu)/2_floorplan.odb $@
+
+# Top placement, buffering and setup repair
+$(TOP)/placed.odb: $(TOP)/floorplan.odb $(LSU_ROOT)/flow/report_place.tcl
+	$(TOP_ORFS) do-place
+	$(TOP_ORFS) do-3_6_place_repair_timing
+	cp $(TOP)/$(call RESULTS,tourmalet_lsu)/3_6_place_repair_timing.odb $(TOP)/$(call RESULTS,tourmalet_lsu)/3_place.odb
+	cp $(TOP)/$(call RESULTS,tourmalet_lsu)/3_6_place_repair_timing.odb $@

@@ -1,0 +1,63 @@
+# tourmalet_lsu flow settings
+
+LSU_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export LSU_BUILD := $(LSU_ROOT)/build/tourmalet_lsu
+TILE_VIEWS := $(LSU_ROOT)/build/lsu_tile
+
+# Design
+export PLATFORM = asap7
+export DESIGN_NAME = tourmalet_lsu
+export DESIGN_NICKNAME = tourmalet_lsu
+export VERILOG_FILES = $(LSU_ROOT)/rtl/lsu_pkg.sv \
+  $(sort $(wildcard $(LSU_ROOT)/rtl/common/*.sv)) \
+  $(sort $(wildcard $(LSU_ROOT)/rtl/top/*.sv))
+export SDC_FILE = $(LSU_ROOT)/constraints/tourmalet_lsu.sdc
+export LSU_SDC = $(SDC_FILE)
+
+# Hardened tile and register files
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TILE_VIEWS)/lsu_tile.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(TILE_VIEWS)/lsu_tile_slow.lib
+
+# Libraries and corners
+# The register file has only a typical view, which serves both corners.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+  $(TILE_VIEWS)/lsu_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+  $(TILE_VIEWS)/lsu_tile_fast.lib
+export DFF_LIB_FILE = $(firstword $(WC_NLDM_DFF_LIB_FILE))
+export GDS_ALLOW_EMPTY = fake.*
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(LSU_ROOT)/flow/synth.tcl
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+export SYNTH_DONT_USE = *_ASAP7_75t_SL
+
+# Floorplan
+# Outline, tiles, macros and pins come from the floorplan generator.
+-include $(LSU_BUILD)/floorplan.mk
+export FOOTPRINT_TCL = $(LSU_BUILD)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(LSU_ROOT)/flow/scan_swap.tcl
+export PDN_TCL = $(LSU_ROOT)/flow/tourmalet_lsu/pdn.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.55
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(LSU_ROOT)/flow/report_place.tcl
+
+# Clock tree and repair
+# Port budgets follow the built tree, so the SDC is read again after it.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LSU_ROOT)/flow/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
