@@ -85,9 +85,12 @@ module lsu_reset_ctrl
     apb_core_rst_n <= core_pclk_delay_n;
   end
 
-  // register the reset once more for each tile
-  always_ff @(posedge clk) begin
-    tile_rst_n <= {COLUMNS{core_rst_n}};
+  // Register the reset once more for each tile. Each copy is a register of its own,
+  // placed beside its tile, and synthesis keeps the copies apart.
+  for (genvar column = 0; column < COLUMNS; column++) begin : g_tile_rst
+    always_ff @(posedge clk) begin
+      tile_rst_n[column] <= core_rst_n;
+    end
   end
 
   // reset the handshake halves on either reset
