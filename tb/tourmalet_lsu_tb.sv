@@ -184,6 +184,9 @@ module tourmalet_lsu_tb;
   bit              last_store_valid [COLUMNS];
   bit [ITER_W-1:0] last_store_iter [COLUMNS];
 
+  // Columns whose load history overflowed since the flag was last cleared
+  bit [COLUMNS-1:0] history_overflow;
+
   // Core state as the bench has programmed it
   bit [COLUMNS-1:0] column_enable;
   bit               mis_enable;
@@ -550,6 +553,7 @@ module tourmalet_lsu_tb;
     bit [COLUMNS-1:0] load_taken;
     bit [COLUMNS-1:0] store_taken;
     bit [BANKS-1:0] banks_read;
+    bit [COLUMNS-1:0] load_new;
     t = cycle;
     accepting = rst_n && t >= accept_from && !bist_busy;
 
@@ -572,6 +576,7 @@ module tourmalet_lsu_tb;
 
     // Loads: expected data from the state before this cycle
     banks_read = '0;
+    load_new = '0;
     for (int k = 0; k < COLUMNS; k++) begin
       if (load_taken[k]) begin
         load_return_t entry;
@@ -595,6 +600,7 @@ module tourmalet_lsu_tb;
         banks_read[bank] = 1'b1;
         returns[k].push_back(entry);
         load_history[k].push_back('{t, request[k].ld_addr, request[k].ld_be, request[k].ld_iter});
+        load_new[k] = 1'b1;
       end
     end
 
@@ -697,6 +703,17 @@ module tourmalet_lsu_tb;
       last_commit = request_cmt_iter;
     end
 
+    // A load that finds every history entry taken is checked in its own cycle but not recorded. Entries
+    // freed by this cycle's commit or squash count as free.
+    for (int k = 0; k < COLUMNS; k++) begin
+      int size;
+      size = load_history[k].size();
+      if (load_new[k] && size > LH_DEPTH && load_history[k][size - 1].cycle == t) begin
+        void'(load_history[k].pop_back());
+        history_overflow[k] = 1'b1;
+      end
+    end
+
     // Fold committed stores into the memory image in arrival order
     for (int k = 0; k < COLUMNS; k++) begin
       while (pending_stores[k].size() > 0 && pending_stores[k][0].commit_cycle <= t) begin
@@ -780,6 +797,7 @@ module tourmalet_lsu_tb;
     commit_valid = 1'b0;
     column_enable = '1;
     mis_enable = 1'b1;
+    history_overflow = '0;
     accept_from = NEVER;
     ignore_until = cycle + LATENCY + 1;
   endfunction
@@ -1101,6 +1119,11 @@ module tourmalet_lsu_tb;
 
   bit apb_abort;
   int apb_last_cycles;
+  realtime pclk_rise;
+
+  always @(posedge pclk) begin
+    pclk_rise = $realtime;
+  end
 
   task automatic apb_transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                               output logic [31:0] rdata, output bit error, output bit done, input int limit = 400);
@@ -1633,6 +1656,11 @@ module tourmalet_lsu_tb;
     settle(20);
   endtask
 
+  // Distinct words for the loads of the history overflow, distinct banks in each cycle
+  function automatic bit [ADDR_W-1:0] history_word(int column, int index);
+    return word_of(column, index % 32, (index + column + (index >= 32 ? 4 : 0)) % BANKS);
+  endfunction
+
   // Each sticky flag, then write-one-to-clear
   task automatic test_errors();
     bit [ITER_W-1:0] tag;
@@ -1662,19 +1690,36 @@ module tourmalet_lsu_tb;
     expected |= 32'h1;
     apb_expect(REG_STATUS, expected);
 
-    // History overflow in column 1
-    $display("[%0d] errors: load history overflow in column 1", cycle);
+    // History overflow in every column
+    $display("[%0d] errors: load history overflow in every column", cycle);
     rule_history_on = 1'b0;
     for (int i = 0; i < LH_DEPTH + 6; i++) begin
-      put_load(1, word_of(1, i % 32, i % BANKS), tag + 1);
+      for (int k = 0; k < COLUMNS; k++) begin
+        put_load(k, history_word(k, i), tag + 1);
+      end
       step();
     end
+    if (history_overflow != '1) begin
+      fail($sformatf("errors: bench expected a history overflow in every column, got %02h", history_overflow));
+    end
+
+    // Older stores to the word of the first load left out (no report) and of a recorded load (report)
+    for (int k = 0; k < COLUMNS; k++) begin
+      put_store(k, history_word(k, LH_DEPTH), tag, rand64());
+    end
+    step();
+    for (int k = 0; k < COLUMNS; k++) begin
+      put_store(k, history_word(k, 3), tag, rand64());
+    end
+    step();
     idle(LATENCY + 4);
+    put_squash(tag + 1);
+    step();
     put_commit(tag + 1);
     step();
     rule_history_on = 1'b1;
     newest_iter = tag + 2;
-    expected |= 32'h200;
+    expected |= 32'hff00;
     apb_expect(REG_STATUS, expected);
 
     // Two loads to bank 5 in one cycle; column 2 wins
@@ -1779,6 +1824,118 @@ module tourmalet_lsu_tb;
       fail($sformatf("drain_skew: %0d stores seen back in the window, expected %0d", window_stores,
                      COLUMNS * (window_end - window_start)));
     end
+    drain_order();
+  endtask
+
+  // Every column stores once, one column per cycle, and one commit releases them all. Each bank then
+  // writes its stores one per cycle in arrival order, the n-th at edge x+7+n for a commit in cycle x, so a
+  // load of another column presented in cycle x+4+n sees the n-th store only if the grants kept that order.
+  // Each round puts three columns on one bank: the first sets the round-robin pointer so that it favours
+  // the third over the second, and only the stamps give the second its turn. Every ordered pair of columns
+  // takes the last two places twice, on banks with complementary numbers.
+  task automatic drain_order();
+    int pairs [$];
+    int pair_bank [$];
+    for (int older = 0; older < COLUMNS; older++) begin
+      for (int younger = 0; younger < COLUMNS; younger++) begin
+        if (older != younger) begin
+          pairs.push_back(older * COLUMNS + younger);
+          pair_bank.push_back(rand_range(0, BANKS - 1));
+        end
+      end
+    end
+    $display("[%0d] drain_skew: grant order by arrival stamp, %0d rounds", cycle, 2 * pairs.size());
+    for (int round = 0; round < 2 * pairs.size(); round++) begin
+      int older;
+      int younger;
+      int setter;
+      int distance;
+      int bank;
+      int order [$];
+      int owner [BANKS][$];
+      bit [ADDR_W-1:0] word [BANKS][$];
+      int longest;
+      bit [ITER_W-1:0] tag;
+      tag = newest_iter;
+      for (int b = 0; b < BANKS; b++) begin
+        owner[b].delete();
+        word[b].delete();
+      end
+
+      // Pick the three columns on the shared bank
+      older = pairs[round % pairs.size()] / COLUMNS;
+      younger = pairs[round % pairs.size()] % COLUMNS;
+      distance = (younger - older + COLUMNS) % COLUMNS;
+      if (distance >= 2) begin
+        setter = (older + rand_range(1, distance - 1)) % COLUMNS;
+      end else begin
+        setter = older;
+        while (setter == older || setter == younger) begin
+          setter = rand_range(0, COLUMNS - 1);
+        end
+      end
+      bank = round < pairs.size() ? pair_bank[round] : BANKS - 1 - pair_bank[round - pairs.size()];
+
+      // Arrival order: the three in turn, the other columns anywhere on other banks
+      order.delete();
+      order.push_back(setter);
+      order.push_back(older);
+      order.push_back(younger);
+      for (int column = 0; column < COLUMNS; column++) begin
+        if (column != setter && column != older && column != younger) begin
+          order.insert(rand_range(0, order.size()), column);
+        end
+      end
+
+      // Stores in arrival order, then the commit
+      foreach (order[i]) begin
+        int column;
+        int target;
+        column = order[i];
+        target = bank;
+        if (column != setter && column != older && column != younger) begin
+          target = (bank + rand_range(1, BANKS - 1)) % BANKS;
+        end
+        owner[target].push_back(column);
+        word[target].push_back(word_of(column, 8 + round % 16, target));
+        put_store(column, word_of(column, 8 + round % 16, target), tag, rand64());
+        step();
+      end
+      put_commit(tag);
+      step();
+      newest_iter = tag + 1;
+
+      // One load per bank and cycle on the store of that rank, from another column
+      idle(3);
+      longest = 0;
+      for (int b = 0; b < BANKS; b++) begin
+        if (owner[b].size() > longest) begin
+          longest = owner[b].size();
+        end
+      end
+      for (int rank = 0; rank < longest; rank++) begin
+        bit [COLUMNS-1:0] busy;
+        busy = '0;
+        for (int b = 0; b < BANKS; b++) begin
+          if (rank < owner[b].size()) begin
+            int reader;
+            reader = (owner[b][rank] + 1) % COLUMNS;
+            while (busy[reader] || reader == owner[b][rank]) begin
+              reader = (reader + 1) % COLUMNS;
+            end
+            busy[reader] = 1'b1;
+            put_load(reader, word[b][rank], newest_iter);
+          end
+        end
+        step();
+      end
+      if (trace) begin
+        $display("trace drain round %0d: bank %0d gets columns %0d, %0d, %0d; deepest bank %0d", round, bank, setter,
+                 older, younger, longest);
+      end
+      idle(14 - longest);
+    end
+    settle();
   endtask
 
   task automatic test_apb();
@@ -1949,6 +2106,61 @@ module tourmalet_lsu_tb;
     apb_expect(REG_CTRL, 32'h1ff);
   endtask
 
+  // A core reset alone, then a CTRL write with its setup phase in pclk cycle 'position' after the release
+  // and a read of ID. A write that gets apb_pslverr writes nothing and leaves no request behind.
+  task automatic access_after_core_reset(int position);
+    logic [31:0] value;
+    logic [31:0] rdata;
+    logic [31:0] id;
+    bit error;
+    bit id_error;
+    bit done;
+    int length;
+    value = 32'h1ff ^ (32'h1 << position);
+    @(negedge clk);
+    #0.1;
+    rst_n = 1'b0;
+    model_core_reset();
+    #(RESET_NS);
+
+    // Release 0.1 ns after a falling clk edge and away from the pclk edges
+    @(negedge clk);
+    #0.1;
+    while ($realtime - pclk_rise < 0.2 || $realtime - pclk_rise > PCLK_NS - 0.2) begin
+      @(negedge clk);
+      #0.1;
+    end
+    rst_n = 1'b1;
+    accept_from = cycle + 6;
+    repeat (position) begin
+      @(posedge pclk);
+    end
+
+    // Write with its setup phase in this cycle, then read ID
+    apb_transfer(1'b1, REG_CTRL, value, rdata, error, done);
+    length = apb_last_cycles;
+    apb_transfer(1'b0, REG_ID, 32'h0, id, id_error, done);
+    $display("[%0d] reset: CTRL write in pclk cycle %0d after the core reset: apb_pslverr %0b, ID read 0x%08h", cycle,
+             position, error, id);
+    if (error && (rdata != 0 || length != 2)) begin
+      fail($sformatf("APB write in pclk cycle %0d after the core reset: apb_pslverr after %0d cycles with data 0x%08h, expected the first access-phase cycle and 0",
+                     position, length, rdata));
+    end
+    if (error && position >= 5) begin
+      fail($sformatf("APB write in pclk cycle %0d after the core reset: apb_pslverr", position));
+    end
+    if (id_error && position >= 2) begin
+      fail($sformatf("APB read after a write in pclk cycle %0d after the core reset: apb_pslverr", position));
+    end
+    if (!id_error && id != ID_VALUE) begin
+      fail($sformatf("APB read of ID after a write in pclk cycle %0d after the core reset: 0x%08h", position, id));
+    end
+
+    // A refused write wrote nothing
+    apb_expect(REG_CTRL, error ? 32'h1ff : value);
+    apb_write(REG_CTRL, 32'h1ff);
+  endtask
+
   task automatic test_reset();
     int length;
     logic [31:0] data;
@@ -2078,6 +2290,11 @@ module tourmalet_lsu_tb;
         column_enable = '1;
         mis_enable = 1'b1;
       end
+    end
+
+    // First access in each pclk cycle after a core reset
+    for (int position = 1; position <= 6; position++) begin
+      access_after_core_reset(position);
     end
 
     // Traffic still works after all that
@@ -2246,7 +2463,52 @@ module tourmalet_lsu_tb;
     step();
     newest_iter = tag + 127;
     settle();
+
+    // Oldest hit among loads in different distance groups: every pair of groups, then random spreads
+    $display("[%0d] tag_window: oldest of loads spread over the window", cycle);
+    for (int trial = 0; trial < 48; trial++) begin
+      bit [ITER_W-1:0] store_tag;
+      int store_at;
+      store_tag = newest_iter;
+      store_at = 2 + trial % 2;
+      for (int i = 0; i <= store_at; i++) begin
+        for (int k = 0; k < COLUMNS; k++) begin
+          if (i < 3) begin
+            put_load(k, word_of(k, 24 + trial % 8, k), store_tag + ITER_W'(spread_distance(trial, i, k)), random_be() | 8'h10);
+          end
+          if (i == store_at) begin
+            put_store(k, word_of(k, 24 + trial % 8, k), store_tag, rand64(), 8'hf0);
+          end
+        end
+        step();
+      end
+      idle(3);
+      put_squash(store_tag + 1);
+      step();
+      put_commit(store_tag);
+      step();
+      newest_iter = store_tag + 1;
+    end
+    settle();
   endtask
+
+  // Load distance for a spread trial. The first 28 trials put two loads in each pair of the eight
+  // groups of 16, the nearer one first in odd columns.
+  function automatic int spread_distance(int trial, int load, int column);
+    int group;
+    int pair;
+    group = rand_range(0, 7);
+    pair = 0;
+    for (int low = 0; low < 8; low++) begin
+      for (int high = low + 1; high < 8; high++) begin
+        if (pair == trial && load < 2) begin
+          group = (load == 0) == (column % 2 == 0) ? high : low;
+        end
+        pair++;
+      end
+    end
+    return rand_range(group == 0 ? 1 : 16 * group, group == 7 ? 126 : 16 * group + 15);
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Main
@@ -2267,6 +2529,7 @@ module tourmalet_lsu_tb;
     reports_checked = 0;
     apb_last_cycles = 0;
     bist_started = 1'b0;
+    history_overflow = '0;
     last_commit = '0;
     for (int k = 0; k < COLUMNS; k++) begin
       last_store_valid[k] = 1'b0;
