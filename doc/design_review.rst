@@ -82,7 +82,7 @@ fixed plan. Runs named ``+test=NAME`` are runs of the top-level testbench.
        uncommitted loads, more than the 32-entry history
      - medium
      - Controller rule of at most 32 uncommitted loads. ``SB_DEPTH`` at most
-       32 plus the 7 cycles by which a store outlives its load, so 39
+       31 plus the 7 cycles by which a store outlives its load, so 38
      - ``+test=virus`` with a full buffer and the history flag clear.
        ``+test=errors`` overflows the history
    * - DR-9

@@ -143,9 +143,10 @@ The store buffer has ``SB_DEPTH`` entries, planned at 32. It is a circular
 queue in arrival order, so entry order is also iteration order. Each entry
 holds the word address (11 bits), data (64), byte enables (8), tag (8), stamp
 (6) and a state (free, waiting, committed, draining). A squash frees a suffix
-of waiting entries and moves the tail back. The final ``SB_DEPTH`` is to be
-set at the first synthesis, as the value in 24 to 39 that brings the tile
-nearest 24,000 cells (see the bound under Sizes and margins). Each entry
+of waiting entries and moves the tail back. ``SB_DEPTH`` is 38. At the first
+synthesis it gave the tile about 24,300 cells without buffers and ties (25,800
+with them), against 23,500 at 37, so 38 is the value within the bound under
+Sizes and margins that brings the tile nearest 24,000 cells. Each entry
 writes through its own clock gate.
 
 The load history has 32 entries (address, byte enables, tag and a valid bit)
@@ -212,7 +213,10 @@ entry may change between the two. An entry whose release is registered in
 cycle ``m`` takes no part in the match of cycle ``m`` and can be rewritten at
 edge ``m+1``. Its acknowledgment therefore comes after the macro write, so the
 bank read of any load matched in cycle ``m`` (edge ``m+3``) already sees the
-store.
+store. A squash can also free an entry between the match and the select of a
+load, and a store can be written into that slot at the same edge. Only a load
+that the same squash covers can have matched that entry, and its data is not
+defined, so the rule holds for every load that survives the squash.
 
 Drain path
 ----------
@@ -391,9 +395,13 @@ repair, so the routed cell area is 3,700 to 4,200 um2. At 56% utilisation that
 needs 6,600 to 7,500 um2. A 1.5:1 rectangle of 105 x 70 um gives 7,350 um2,
 which puts the upper end of the growth at 56% and the lower end at 50%. The
 first placed run sets the final outline so that the routed area sits at 56%.
-The tile and top cell counts are to be set at the first synthesis, against the
-planned 24,000 per tile and 17,000 for the top (the drain queues and repeaters
-may take the top to 21,000 to 25,000).
+The first synthesis counted the tile at about 24,300 cells without buffers and
+ties, against the planned 24,000. The top's own logic came to about 38,600
+cells with 8,700 flops, well over the planned 17,000 and the 21,000 to 25,000
+first expected with the drain queues. The queues alone hold 64 entries of 89
+bits, and with their read multiplexers, the per-bank write multiplexers, the
+bank and crossbar registers and the BIST they make up most of it. The count
+stays within the sign-off size bar of 1.5 times the locked 34,000.
 
 Pitch and die
 -------------
@@ -472,10 +480,11 @@ presented in cycle ``i`` in cycle ``i + K``. The commit reaches the tile in the
 next cycle, so the load's history entry retires at edge ``i + K + 2``. The
 store is committed at the same edge, drained at ``i + K + 3``, granted at
 ``i + K + 6`` and freed at ``i + K + 9``, seven edges after its load. The
-history then holds ``K`` loads and the buffer ``K + 7`` stores. The history
-bounds ``K`` at 32, so a full buffer without a history overflow needs
-``SB_DEPTH`` of at most 32 + 7 = 39. With ``SB_DEPTH`` at 32 the power-virus
-run fills the buffer with ``K`` = 25.
+buffer then holds ``K + 7`` stores, and the history holds ``K + 1`` loads in
+the cycle of each commit, counting the load presented in that cycle. The
+history bounds ``K + 1`` at 32, so a full buffer without a history overflow
+needs ``SB_DEPTH`` of at most 31 + 7 = 38. A power-virus run at 39 (``K`` = 32)
+breaks the 32-load rule, and one at 38 fills the buffer with ``K`` = 31.
 
 The controller rules give the lower end of ``K``. A load returns in cycle
 ``i + 8``, so ``K`` is at least 8, and a buffer of 24 is filled with ``K`` = 17.
