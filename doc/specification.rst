@@ -215,8 +215,8 @@ edge ``m+1``. Its acknowledgment therefore comes after the macro write, so the
 bank read of any load matched in cycle ``m`` (edge ``m+3``) already sees the
 store. A squash can also free an entry between the match and the select of a
 load, and a store can be written into that slot at the same edge. Only a load
-that the same squash covers can have matched that entry, and its data is not
-defined, so the rule holds for every load that survives the squash.
+that the same squash covers can have matched that entry, and its data has no
+meaning, so the rule holds for every load that survives the squash.
 
 Drain path
 ----------
