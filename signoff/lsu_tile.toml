@@ -9,12 +9,10 @@ gds = "build/lsu_tile/final/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/lsu_tile.sdc"]
-vars = { MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/lsu_tile.sdc"]
-vars = { MODE = "shift" }
 
 # PE-column ports: 470 ps outside the top plus the top's buffer and wire
 [[timing.port]]
@@ -53,6 +51,14 @@ load_ff = 5
 
 [[timing.port]]
 name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.550]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# synchronous reset from the top's per-tile reset register
+[[timing.port]]
+name = "rst_n"
 modes = ["func"]
 input_ns = [0.0, 0.550]
 driver = "BUFx2_ASAP7_75t_R"

@@ -10,12 +10,10 @@ gds = "build/tourmalet_lsu/final/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/tourmalet_lsu.sdc"]
-vars = { MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/tourmalet_lsu.sdc"]
-vars = { MODE = "shift" }
 
 # resets are asynchronous outside pins, each into its own synchroniser
 [[crossing]]
