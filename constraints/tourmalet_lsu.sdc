@@ -105,6 +105,14 @@ set_input_delay {*}$apb_outside -max $apb_scan_budget $apb_scan_input
 set_output_delay {*}$apb_outside -min 0 $apb_scan_output
 set_output_delay {*}$apb_outside -max $apb_scan_budget $apb_scan_output
 
+# Leave scan_en into the APB domain untimed in the flow
+# The flow leaves scan_en free and times it as a core-clock input, which pairs it
+# with pclk edges 8 ps apart at the APB domain's scan flops and clock gates. Sign-off
+# holds scan_en constant in both modes, so these paths exist in the flow alone.
+if {$sdc_mode eq "flow"} {
+  set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
+}
+
 # APB
 set_input_delay {*}$apb_outside -min 0 $apb_inputs
 set_input_delay {*}$apb_outside -max 5000 $apb_inputs

@@ -63,16 +63,14 @@ $(TILE)/placed.odb: $(TILE)/floorplan.odb $(LSU_ROOT)/flow/report_place.tcl
 	cp $(TILE)/$(call RESULTS,lsu_tile)/3_6_place_repair_timing.odb $@
 
 # Tile views for the top
-# Each corner's view is written in a session of its own, so that the fast view does not
-# take the slow clock-to-output. Views from the placed tile are estimates until the
-# routed tile replaces them (TILE_STAGE=6_final).
+# Each corner's view is written in a session of its own, from an SDC without port
+# drivers. Views from the placed or clock-tree tile are estimates until the routed tile
+# replaces them (TILE_STAGE=6_final).
 TILE_STAGE ?= 3_place
-$(TILE)/lsu_tile.lef: $(TILE)/placed.odb
-	$(TILE_ORFS) ABSTRACT_SOURCE=$(TILE_STAGE) CORNERS=slow do-generate_abstract
-	$(TILE_ORFS) ABSTRACT_SOURCE=$(TILE_STAGE) CORNERS=fast do-generate_abstract
-	cp $(TILE)/$(call RESULTS,lsu_tile)/lsu_tile_slow.lib $(TILE)/lsu_tile_slow.lib
-	cp $(TILE)/$(call RESULTS,lsu_tile)/lsu_tile_fast.lib $(TILE)/lsu_tile_fast.lib
-	cp $(TILE)/$(call RESULTS,lsu_tile)/lsu_tile.lef $@
+$(TILE)/lsu_tile.lef: $(TILE)/placed.odb $(LSU_ROOT)/flow/write_views.tcl
+	$(TILE_ORFS) CORNERS=slow VIEW_SOURCE=$(TILE_STAGE) RUN_SCRIPT=$(LSU_ROOT)/flow/write_views.tcl run
+	$(TILE_ORFS) CORNERS=fast VIEW_SOURCE=$(TILE_STAGE) RUN_SCRIPT=$(LSU_ROOT)/flow/write_views.tcl run
+	$(TILE_ORFS) CORNERS=typical VIEW_SOURCE=$(TILE_STAGE) RUN_SCRIPT=$(LSU_ROOT)/flow/write_views.tcl run
 
 # Top synthesis
 # The tile's views are only needed to exist here: synthesis reads the tile's pins, and the

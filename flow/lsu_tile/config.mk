@@ -20,6 +20,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 export DFF_LIB_FILE = $(firstword $(WC_NLDM_DFF_LIB_FILE))
 export GDS_ALLOW_EMPTY = fake.*
 
