@@ -1654,6 +1654,117 @@ module tourmalet_lsu_tb;
       step();
     end
     settle(20);
+    squash_sweep(180);
+  endtask
+
+  // Offset at a tag boundary, one or 15 to 17 away from it, or at random, within low to high
+  function automatic int near_offset(int boundary, int low, int high);
+    int steps [9];
+    int pick;
+    steps = '{0, -1, 1, -15, -16, -17, 15, 16, 17};
+    pick = rand_range(0, 13);
+    if (pick < 9 && boundary + steps[pick] >= low && boundary + steps[pick] <= high) begin
+      return boundary + steps[pick];
+    end
+    return rand_range(low, high);
+  endfunction
+
+  // Squash against the input registers and the history. In the squash's cycle each column presents a
+  // store and a load of one word, after two loads of that word in the two cycles before, with tags on
+  // both sides of the squash tag. The tags start from a new committed tag in each trial, so the squash
+  // tag meets the other tags with every combination of upper and lower halves, with and without a borrow
+  // between them. The store reports the oldest younger load that the squash keeps, and forwards to a load
+  // in the next cycle if it survives. A store of the squash tag then reports any covered load that stayed.
+  // Loads of another word first fill a random number of history entries, so the two history loads take
+  // different entries from trial to trial.
+  task automatic squash_sweep(int trials);
+    $display("[%0d] commit_squash: squash tag against %0d sets of store and load tags", cycle, trials);
+    for (int trial = 0; trial < trials; trial++) begin
+      bit [ITER_W-1:0] base;
+      int squash_at;
+      int fillers;
+      int row;
+      int store_at [COLUMNS];
+      int load_at [COLUMNS][4];
+      base = last_commit;
+      row = trial % 24;
+
+      // Pick the squash offset, often at the window's ends
+      case (rand_range(0, 3))
+        0: squash_at = rand_range(1, 4);
+        1: squash_at = rand_range(120, 127);
+        default: squash_at = rand_range(1, 127);
+      endcase
+
+      // Pick store and load offsets around it
+      for (int k = 0; k < COLUMNS; k++) begin
+        if (squash_at <= 126 && rand_range(0, 3) == 0) begin
+          store_at[k] = near_offset(squash_at, squash_at, 126);
+        end else begin
+          store_at[k] = near_offset(squash_at - 1, 0, squash_at - 1);
+        end
+        for (int i = 0; i < 3; i++) begin
+          if (store_at[k] + 1 <= squash_at - 1 && rand_range(0, 1) == 0) begin
+            load_at[k][i] = near_offset(squash_at - 1, store_at[k] + 1, squash_at - 1);
+          end else begin
+            load_at[k][i] = near_offset(squash_at, squash_at > store_at[k] ? squash_at : store_at[k] + 1, 127);
+          end
+        end
+        load_at[k][3] = rand_range(store_at[k] + 1, 127);
+      end
+
+      // Fill history entries with loads of another word
+      fillers = rand_range(0, 1) == 0 ? 0 : rand_range(1, 27);
+      for (int i = 0; i < fillers; i++) begin
+        for (int k = 0; k < COLUMNS; k++) begin
+          put_load(k, word_of(k, 31, (k + 1) % BANKS), base + 1, 8'h01);
+        end
+        step();
+      end
+
+      // Loads in the two cycles before the squash
+      for (int i = 0; i < 2; i++) begin
+        for (int k = 0; k < COLUMNS; k++) begin
+          put_load(k, word_of(k, row, k), base + ITER_W'(load_at[k][i]));
+        end
+        step();
+      end
+
+      // Squash with a store and a load in the input registers
+      put_squash(base + ITER_W'(squash_at));
+      for (int k = 0; k < COLUMNS; k++) begin
+        put_store(k, word_of(k, row, k), base + ITER_W'(store_at[k]), rand64());
+        put_load(k, word_of(k, row, k), base + ITER_W'(load_at[k][2]));
+      end
+      step();
+
+      // Younger load that forwards from a surviving store, with bytes the next store does not touch
+      for (int k = 0; k < COLUMNS; k++) begin
+        put_load(k, word_of(k, row, k), base + ITER_W'(load_at[k][3]), 8'h0f);
+      end
+      step();
+
+      // Store of the squash tag meets only covered loads that stayed
+      for (int k = 0; k < COLUMNS; k++) begin
+        put_store(k, word_of(k, row, k), base + ITER_W'(squash_at), rand64(), 8'hf0);
+      end
+      step();
+      for (int k = 0; k < COLUMNS; k++) begin
+        put_load(k, word_of(k, row, k), base + 8'd127);
+      end
+      step();
+
+      // Clear the trial and move the committed tag on
+      idle(LATENCY + 1);
+      put_squash(base + 1);
+      step();
+      put_commit(base + ITER_W'(rand_range(1, 100)));
+      step();
+      newest_iter = last_commit + 1;
+      for (int k = 0; k < COLUMNS; k++) begin
+        store_floor[k] = last_commit;
+      end
+    end
   endtask
 
   // Distinct words for the loads of the history overflow, distinct banks in each cycle
@@ -2490,6 +2601,81 @@ module tourmalet_lsu_tb;
       newest_iter = store_tag + 1;
     end
     settle();
+    oldest_sweep();
+  endtask
+
+  // Oldest hit in every history entry. Each trial fills entries 0 to 31 in order, one load per cycle,
+  // and entries p and p + 16 share a word. A store to each word then reports the nearer of its two
+  // loads. Over 32 trials every entry holds the reported load with each of the 16 values of the lower
+  // distance bits, beside a second hit of the same upper bits and a larger lower value, a farther hit
+  // with a smaller lower value, or no second hit. The load of entry 31 also meets its first store in the
+  // input register.
+  task automatic oldest_sweep();
+    $display("[%0d] tag_window: oldest hit in every history entry with every lower distance", cycle);
+    for (int trial = 0; trial < 32; trial++) begin
+      bit [ITER_W-1:0] store_tag;
+      int distance [COLUMNS][32];
+      store_tag = last_commit + 1;
+
+      // Distances of the reported load and of its partner
+      for (int k = 0; k < COLUMNS; k++) begin
+        for (int p = 0; p < 16; p++) begin
+          int near;
+          int far;
+          int low;
+          int group;
+          int variant;
+          near = trial < 16 ? p : p + 16;
+          far = trial < 16 ? p + 16 : p;
+          low = (trial + near + 3 * k) % 16;
+          group = rand_range(low == 0 ? 1 : 0, low == 15 ? 6 : 7);
+          distance[k][near] = 16 * group + low;
+          variant = rand_range(0, 2);
+          if (variant == 0 && (low == 15 || (group == 7 && low == 14))) begin
+            variant = 1;
+          end
+          if (variant == 1 && group == 7) begin
+            variant = 2;
+          end
+          case (variant)
+            0: distance[k][far] = 16 * group + rand_range(low + 1, group == 7 ? 14 : 15);
+            1: begin
+              int far_group;
+              far_group = rand_range(group + 1, 7);
+              distance[k][far] = 16 * far_group + rand_range(0, far_group == 7 ? 14 : (low > 0 ? low - 1 : 15));
+            end
+            default: distance[k][far] = 0;
+          endcase
+        end
+      end
+
+      // One load per cycle into entries 0 to 31, then one store per word
+      for (int i = 0; i < 48; i++) begin
+        for (int k = 0; k < COLUMNS; k++) begin
+          int p;
+          if (i < 32) begin
+            p = i % 16;
+            put_load(k, word_of(k, p, (p + k) % BANKS), store_tag + ITER_W'(distance[k][i]));
+          end
+          if (i >= 31) begin
+            p = i == 31 || i == 47 ? 15 : i - 32;
+            put_store(k, word_of(k, p, (p + k) % BANKS), store_tag, rand64());
+          end
+        end
+        step();
+      end
+
+      // Clear the loads and commit the stores
+      idle(LATENCY + 1);
+      put_squash(store_tag + 1);
+      step();
+      put_commit(store_tag + ITER_W'(rand_range(0, 60)));
+      step();
+      newest_iter = last_commit + 1;
+    end
+    for (int k = 0; k < COLUMNS; k++) begin
+      store_floor[k] = last_commit;
+    end
   endtask
 
   // Load distance for a spread trial. The first 28 trials put two loads in each pair of the eight
