@@ -105,12 +105,13 @@ set_input_delay {*}$apb_outside -max $apb_scan_budget $apb_scan_input
 set_output_delay {*}$apb_outside -min 0 $apb_scan_output
 set_output_delay {*}$apb_outside -max $apb_scan_budget $apb_scan_output
 
-# Leave scan_en into the APB domain untimed in the flow
-# The flow leaves scan_en free and times it as a core-clock input, which pairs it
-# with pclk edges 8 ps apart at the APB domain's scan flops and clock gates. Sign-off
-# holds scan_en constant in both modes, so these paths exist in the flow alone.
+# Bound the test controls at a shift period in the flow
+# The flow leaves scan_en and test_mode free, so that one run closes functional and
+# shift paths. Both switch only between tester cycles at 100 MHz, so the flow holds
+# them to one shift period rather than to a core cycle, and to either clock. Sign-off
+# holds both constant in each mode, so these bounds exist in the flow alone.
 if {$sdc_mode eq "flow"} {
-  set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
+  set_max_delay 10000 -from [get_ports {scan_en test_mode}]
 }
 
 # APB

@@ -2,9 +2,9 @@ include = "signoff/lsu_tile.limits.toml"
 design = "designs/lsu_tile.json"
 
 [files]
-synth = "build/lsu_tile/synth/1_synth.v"
-odb = "build/lsu_tile/final/6_final.odb"
-gds = "build/lsu_tile/final/6_final.gds"
+synth = "build/lsu_tile/synth.v"
+odb = "build/lsu_tile/orfs/results/asap7/lsu_tile/base/6_final.odb"
+gds = "build/lsu_tile/orfs/results/asap7/lsu_tile/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -68,6 +68,15 @@ load_ff = 5
 name = "sts_*"
 modes = ["func"]
 output_ns = [0.0, 0.700]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# Scan ports outside shift mode carry half the functional period.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.588]
+output_ns = [0.0, 0.588]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
