@@ -143,7 +143,8 @@ fixed plan. Runs named ``+test=NAME`` are runs of the top-level testbench.
      - medium
      - Each store carries a 6-bit arrival stamp, and each bank grants the
        oldest head first, round robin among equally old heads
-     - ``+test=drain_skew``, one drain per column per cycle
+     - ``+test=drain_skew``, one drain per column per cycle, and rounds in
+       which only the stamps give the grant order that later loads see
    * - R2-3
      - A store 128 tags after the last commit is taken as committed. Before
        the first commit the last committed register holds an arbitrary value,
@@ -160,8 +161,8 @@ fixed plan. Runs named ``+test=NAME`` are runs of the top-level testbench.
      - Two plain flops after each reset synchroniser in the receiving clock.
        Every synchronous reset and the APB error response come from the last
        one, and the minimum reset length covers them
-     - ``+test=reset`` at the minimum length, alone and together. Four-state
-       reset simulation
+     - ``+test=reset`` at the minimum length, alone and together. The
+       four-state reset simulation is not written yet
    * - R2-5
      - The plan does not say which accesses a squash deletes, so a replay
        presented right after the squash may be deleted, or a squashed store

@@ -186,9 +186,10 @@ What the models found
 =====================
 
 Both models run clean at the sizes above. Each fault variant stops with a
-counterexample like the one below, and each should be a directed testbench
-run. The pipeline traces shown are from one run, with the tags as they are
-presented at the ports.
+counterexample like the one below, and the last column names the testbench
+run and the directed case in it that covers the counterexample. The pipeline
+traces shown are from one run, with the tags as they are presented at the
+ports.
 
 .. list-table::
    :header-rows: 1
@@ -202,18 +203,25 @@ presented at the ports.
        stores of iteration 1 are still to come. A store of tag 1 to the word
        then arrives. The load is retired, so the tile has no history entry to
        report, and the committed load holds stale data
-     - ``commit_overtakes_store``, which the testbench's controller-rule
-       assertion must flag on its own stimulus
+     - No run, because the stimulus breaks controller rule 3. The
+       testbench checks the controller rules on its own stimulus in every
+       run. A run with this stimulus fails at the late store, whose tag lies
+       behind the last committed tag, and with the older store 2 cycles
+       before the commit it fails at the commit
    * - Acknowledgment before the bank write (message model, fault 2)
      - A store of tag 1 is committed, drained and granted. Its acknowledgment
        releases the entry before the write lands. A load of tag 2 then misses
        the buffer and reads the old bank data
-     - ``release_before_write``, a load in each cycle from the drain to 4
-       cycles after the release
+     - ``+test=forward``, case ``release_before_write``. After a commit in
+       cycle ``x``, every column loads the store's word with a younger tag in
+       each cycle from ``x`` to ``x+14``, which runs from before the drain to
+       at least 5 cycles after the release. Two more passes delay the grant
+       by one cycle with another column's older store to the same bank
    * - Grant without its credit (message model, fault 3)
      - After two drains whose credits never return, a third committed store
        can never drain
-     - Covered by the drain throughput runs
+     - ``+test=virus`` and ``+test=drain_skew``. Each requires 8 stores per
+       cycle back from the banks, which a lost credit makes impossible
    * - Released entry still matched in its release cycle (pipeline model,
        fault 1, design review DR-3)
      - A commit of 1 and a store of tag 1 are presented in cycle 0. The store
@@ -222,23 +230,29 @@ presented at the ports.
        load of tag 2 presented in cycle 7 is matched in cycle 8 against the
        entry. The entry is free at edge 9, so the select in cycle 9 reads a
        freed slot, or a store written there at edge 9
-     - ``release_match``, a load presented in the cycle before each release,
-       with a store written into the freed slot
+     - ``+test=commit_squash``, case ``release_match``. Every column stores
+       and loads in each cycle with a commit lag that keeps the buffer full,
+       so each release frees the slot for a store at the same edge. The load
+       of the released store's word is presented in the cycle before each
+       release, and in other passes up to 2 cycles earlier or later
    * - Grant without its credit (pipeline model, fault 2)
      - Two committed stores, the first drained and granted without a credit.
        The second then has no credit to drain with
-     - Covered by the drain throughput runs
+     - ``+test=virus`` and ``+test=drain_skew``, as for message model
+       fault 3
    * - Select of the oldest match (pipeline model, fault 3)
      - Two stores of tag 1 write 0 and then 1 to lane 0 in cycles 0 and 1,
        and a load of tag 2 follows in cycle 2. The load returns 0 on lane 0
-     - ``forward_youngest``, two older stores to one word, with the same and
-       with different lanes
+     - ``+test=forward``, case ``forward_youngest``. Two older stores to one
+       word on the same, disjoint or overlapping lanes, with 0 to 2 idle
+       cycles between them and with one tag or two, then younger loads
    * - Check without the load in the input register (pipeline model, fault 4)
      - A store of tag 1 in cycle 0, then a load of tag 2 and a second store
        of tag 1 to the same word in cycle 1. No report comes in cycle 4,
        where the reference expects one
-     - ``store_load_same_cycle``, the row "Load presented in t" of
-       Tourmalet-LSU interface, section Load and older store
+     - ``+test=misspec``, case ``store_load_same_cycle``. The report is
+       checked in cycle 4, as the row "Load presented in t" of
+       Tourmalet-LSU interface, section Load and older store, gives it
 
 The pipeline model also found one case that the specification did not state.
 A squash can free an entry between the match and the select of a load, and a

@@ -1331,6 +1331,102 @@ module tourmalet_lsu_tb;
     end
   endtask
 
+  // Two older stores to one word, then younger loads. Each byte must come from the younger of the two
+  // stores that covers it. The columns take the lane pairs in turn: the same lanes, disjoint lanes and
+  // overlapping lanes. Loads between the stores see the first store only, and the second store reports them.
+  task automatic forward_youngest();
+    bit [BE_W-1:0] first_be [3];
+    bit [BE_W-1:0] second_be [3];
+    first_be = '{8'hff, 8'h0f, 8'h3c};
+    second_be = '{8'hff, 8'hf0, 8'h0f};
+    for (int step_tag = 0; step_tag <= 1; step_tag++) begin
+      for (int gap = 0; gap <= 2; gap++) begin
+        bit [ITER_W-1:0] tag;
+        tag = newest_iter;
+        $display("[%0d] forward: forward_youngest, %0d idle cycles between the stores, second store tag +%0d", cycle,
+                 gap, step_tag);
+        for (int i = 0; i <= gap + 3; i++) begin
+          for (int k = 0; k < COLUMNS; k++) begin
+            int lanes;
+            lanes = (k + gap) % 3;
+            if (i == 0) begin
+              put_store(k, word_of(k, 5, k), tag, rand64(), first_be[lanes]);
+            end
+            if (i == gap + 1) begin
+              put_store(k, word_of(k, 5, k), tag + ITER_W'(step_tag), rand64(), second_be[lanes]);
+            end else if (i > 0) begin
+              put_load(k, word_of(k, 5, k), tag + 2);
+            end
+          end
+          step();
+        end
+        newest_iter = tag + 2;
+        settle(30);
+      end
+    end
+  endtask
+
+  // A committed store against a younger load of its word in every cycle from the commit until at least
+  // 5 cycles after the release. The store drains at edge x+3, is granted at x+6 and released in cycle x+8 for a
+  // commit in cycle x. The load must return the store's bytes throughout, first forwarded, then from the
+  // bank. In the second and third pass another column's older store takes the bank first, so half the
+  // columns are granted one cycle later and released in cycle x+9; the other half do not load.
+  task automatic release_before_write();
+    for (int pass = 0; pass < 3; pass++) begin
+      bit [ITER_W-1:0] tag;
+      bit [COLUMNS-1:0] checked;
+      int commit_at;
+      tag = newest_iter;
+      for (int k = 0; k < COLUMNS; k++) begin
+        checked[k] = pass == 0 || k % 2 == pass % 2;
+      end
+      if (pass == 0) begin
+        $display("[%0d] forward: release_before_write, pass 0, loads from the commit to 5 or more cycles after the release",
+                 cycle);
+      end else begin
+        $display("[%0d] forward: release_before_write, pass %0d, as pass 0 with the grant delayed by another column",
+                 cycle, pass);
+      end
+
+      // Blocking stores of the other columns, one cycle ahead
+      if (pass > 0) begin
+        for (int k = 0; k < COLUMNS; k++) begin
+          if (checked[k]) begin
+            int blocker;
+            blocker = (k + COLUMNS - 1) % COLUMNS;
+            put_store(blocker, word_of(blocker, 6 + pass, k), tag, rand64());
+          end
+        end
+        step();
+      end
+
+      // Stores under test, full words in even columns and the middle bytes in odd ones
+      for (int k = 0; k < COLUMNS; k++) begin
+        if (checked[k]) begin
+          put_store(k, word_of(k, 6 + pass, k), tag, rand64(), k % 2 == 0 ? 8'hff : 8'h3c);
+        end
+      end
+      step();
+      idle(2);
+
+      // Commit, then a younger load in every cycle
+      put_commit(tag);
+      commit_at = cycle + 1;
+      for (int i = 0; i <= 8 + 1 + 5; i++) begin
+        for (int k = 0; k < COLUMNS; k++) begin
+          if (checked[k]) begin
+            put_load(k, word_of(k, 6 + pass, k), tag + 1);
+          end
+        end
+        step();
+      end
+      $display("[%0d] forward: release_before_write, commit in cycle %0d, loads in cycles %0d to %0d", cycle, commit_at,
+               commit_at, cycle);
+      newest_iter = tag + 1;
+      settle(30);
+    end
+  endtask
+
   // Store followed by a younger load 0, 1 and 2 cycles later, whole words and single bytes
   task automatic test_forward();
     preload();
@@ -1363,6 +1459,9 @@ module tourmalet_lsu_tb;
       end
     end
 
+    forward_youngest();
+    release_before_write();
+
     // Chains of stores to one word with different bytes, loads in between
     $display("[%0d] forward: store chains with partial bytes", cycle);
     for (int i = 0; i < 14; i++) begin
@@ -1383,6 +1482,32 @@ module tourmalet_lsu_tb;
     end
     step();
     settle();
+  endtask
+
+  // A store of one tag in cycle 0, then a younger load and a second store of the first tag to the same
+  // word in cycle 1. The load forwards from the first store, and the second store, checked against the
+  // load in the input register, reports it in cycle 4. In columns 6 and 7 the second store's bytes miss
+  // the load's byte enables, so no report comes.
+  task automatic store_load_same_cycle();
+    for (int pass = 0; pass < 2; pass++) begin
+      bit [ITER_W-1:0] tag;
+      int first_at;
+      tag = newest_iter;
+      for (int k = 0; k < COLUMNS; k++) begin
+        put_store(k, word_of(k, 2, k), tag, rand64(), pass == 0 ? 8'hff : 8'h0f);
+      end
+      first_at = cycle + 1;
+      step();
+      for (int k = 0; k < COLUMNS; k++) begin
+        put_load(k, word_of(k, 2, k), tag + 1, k < 6 ? 8'hff : 8'h0f);
+        put_store(k, word_of(k, 2, k), tag, rand64(), k < 6 ? (pass == 0 ? 8'hff : 8'h81) : 8'hf0);
+      end
+      step();
+      $display("[%0d] misspec: store_load_same_cycle, pass %0d, first store in cycle %0d, report due in cycle %0d",
+               cycle, pass, first_at, first_at + 4);
+      newest_iter = tag + 1;
+      settle(30);
+    end
   endtask
 
   // Late older stores, and commits and squashes around a store and a load
@@ -1406,6 +1531,8 @@ module tourmalet_lsu_tb;
       newest_iter = tag + 2;
       settle(30);
     end
+
+    store_load_same_cycle();
 
     // Oldest of several younger loads is reported
     $display("[%0d] misspec: oldest of several loads is reported", cycle);
@@ -1521,6 +1648,46 @@ module tourmalet_lsu_tb;
         step();
       end
       newest_iter = tag + 1;
+      settle(30);
+    end
+  endtask
+
+  // Full store buffer, with each release making room for the next store. Every column stores and loads
+  // in every cycle, and the iteration of cycle n is committed in cycle n + SB_DEPTH - 7, which keeps
+  // exactly SB_DEPTH stores in the buffer. The store of cycle n is released in cycle n + SB_DEPTH + 1,
+  // and the store presented one cycle earlier is written into its slot at the edge that frees it. The
+  // load of that cycle reads the word of the released store, moved by the pass's offset, and must
+  // return the released store's bytes from the bank, never those of the store written in its place.
+  // Words repeat every 64 stores, so no younger store to the word is presented before the load.
+  task automatic release_match();
+    int lag;
+    int release_after;
+    lag = SB_DEPTH - 7;
+    release_after = lag + 8;
+    for (int offset = -2; offset <= 2; offset++) begin
+      bit [ITER_W-1:0] base;
+      int first_at;
+      int total;
+      base = newest_iter;
+      total = 2 * SB_DEPTH + release_after + 4;
+      first_at = cycle + 1;
+      $display("[%0d] commit_squash: release_match, each store released in cycle %0d after it, loads in cycle %0d after it",
+               cycle, release_after, release_after - 1 + offset);
+      for (int n = 0; n < total; n++) begin
+        int target;
+        target = n - (release_after - 1 + offset);
+        for (int k = 0; k < COLUMNS; k++) begin
+          put_store(k, word_of(k, 8 + (n / 8) % 8, (k + n) % BANKS), base + ITER_W'(n), rand64());
+          if (target >= 0) begin
+            put_load(k, word_of(k, 8 + (target / 8) % 8, (k + target) % BANKS), base + ITER_W'(n));
+          end
+        end
+        if (n >= lag) begin
+          put_commit(base + ITER_W'(n - lag));
+        end
+        step();
+      end
+      newest_iter = base + ITER_W'(total - 1);
       settle(30);
     end
   endtask
@@ -1654,6 +1821,7 @@ module tourmalet_lsu_tb;
       step();
     end
     settle(20);
+    release_match();
     squash_sweep(180);
   endtask
 
