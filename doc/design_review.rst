@@ -40,7 +40,9 @@ fixed plan. Runs named ``+test=NAME`` are runs of the top-level testbench.
      - high
      - A released entry takes no part in that cycle's match. The
        acknowledgment comes after the macro write
-     - Murphi pipeline model. ``+test=virus`` data checks with a full buffer
+     - Murphi pipeline model. ``+test=virus`` data checks with a full buffer.
+       ``+test=commit_squash``, a load in the cycle before each release
+       while a new store takes the freed slot
    * - DR-4
      - Columns 0 and 1 both store to bank 0 every cycle. Each drains at half
        rate and overflows in about 64 cycles

@@ -220,8 +220,10 @@ ports.
    * - Grant without its credit (message model, fault 3)
      - After two drains whose credits never return, a third committed store
        can never drain
-     - ``+test=virus`` and ``+test=drain_skew``. Each requires 8 stores per
-       cycle back from the banks, which a lost credit makes impossible
+     - ``+test=virus`` and ``+test=drain_skew``. Each requires every store
+       back from the banks at 8 per cycle. When credits are lost, the drains
+       fall behind, stores are dropped on a full buffer and the loads that
+       follow return wrong data
    * - Released entry still matched in its release cycle (pipeline model,
        fault 1, design review DR-3)
      - A commit of 1 and a store of tag 1 are presented in cycle 0. The store

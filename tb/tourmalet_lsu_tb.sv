@@ -1333,7 +1333,8 @@ module tourmalet_lsu_tb;
 
   // Two older stores to one word, then younger loads. Each byte must come from the younger of the two
   // stores that covers it. The columns take the lane pairs in turn: the same lanes, disjoint lanes and
-  // overlapping lanes. Loads between the stores see the first store only, and the second store reports them.
+  // overlapping lanes. Loads between the stores see the first store only, and the second store reports
+  // them.
   task automatic forward_youngest();
     bit [BE_W-1:0] first_be [3];
     bit [BE_W-1:0] second_be [3];
@@ -1367,11 +1368,16 @@ module tourmalet_lsu_tb;
   endtask
 
   // A committed store against a younger load of its word in every cycle from the commit until at least
-  // 5 cycles after the release. The store drains at edge x+3, is granted at x+6 and released in cycle x+8 for a
-  // commit in cycle x. The load must return the store's bytes throughout, first forwarded, then from the
-  // bank. In the second and third pass another column's older store takes the bank first, so half the
-  // columns are granted one cycle later and released in cycle x+9; the other half do not load.
+  // 5 cycles after the release. For a commit in cycle x the store drains at edge x+3, is granted at x+6
+  // and is released in cycle x+8. The load must return the store's bytes throughout, first forwarded,
+  // then from the bank. In the second and third pass another column's older store takes the bank first,
+  // so half the columns are granted one cycle later and released in cycle x+9. The other half do not load.
   task automatic release_before_write();
+    int last_load;
+
+    // Load until 5 cycles after the delayed release
+    last_load = 8 + 1 + 5;
+
     for (int pass = 0; pass < 3; pass++) begin
       bit [ITER_W-1:0] tag;
       bit [COLUMNS-1:0] checked;
@@ -1388,7 +1394,7 @@ module tourmalet_lsu_tb;
                  cycle, pass);
       end
 
-      // Blocking stores of the other columns, one cycle ahead
+      // Present the blocking stores one cycle ahead
       if (pass > 0) begin
         for (int k = 0; k < COLUMNS; k++) begin
           if (checked[k]) begin
@@ -1400,7 +1406,7 @@ module tourmalet_lsu_tb;
         step();
       end
 
-      // Stores under test, full words in even columns and the middle bytes in odd ones
+      // Present the stores under test, full words in even columns and the middle bytes in odd ones
       for (int k = 0; k < COLUMNS; k++) begin
         if (checked[k]) begin
           put_store(k, word_of(k, 6 + pass, k), tag, rand64(), k % 2 == 0 ? 8'hff : 8'h3c);
@@ -1412,7 +1418,7 @@ module tourmalet_lsu_tb;
       // Commit, then a younger load in every cycle
       put_commit(tag);
       commit_at = cycle + 1;
-      for (int i = 0; i <= 8 + 1 + 5; i++) begin
+      for (int i = 0; i <= last_load; i++) begin
         for (int k = 0; k < COLUMNS; k++) begin
           if (checked[k]) begin
             put_load(k, word_of(k, 6 + pass, k), tag + 1);
@@ -1666,11 +1672,9 @@ module tourmalet_lsu_tb;
     release_after = lag + 8;
     for (int offset = -2; offset <= 2; offset++) begin
       bit [ITER_W-1:0] base;
-      int first_at;
       int total;
       base = newest_iter;
       total = 2 * SB_DEPTH + release_after + 4;
-      first_at = cycle + 1;
       $display("[%0d] commit_squash: release_match, each store released in cycle %0d after it, loads in cycle %0d after it",
                cycle, release_after, release_after - 1 + offset);
       for (int n = 0; n < total; n++) begin
