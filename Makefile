@@ -32,7 +32,7 @@ early: place
 
 # Hold the placed tile to the floorplan and scan targets
 floorplan-check: tile-place
-	openroad -python -exit scripts/check_floorplan.py lsu_tile $(BUILD)/lsu_tile/placed.odb
+	openroad -python -exit scripts/check_floorplan.py lsu_tile $(BUILD)/lsu_tile/placed.odb flow/lsu_tile/config.mk
 
 views: tile-views
 
