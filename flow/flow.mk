@@ -45,6 +45,9 @@ $(TILE)/synth.v: $(TILE_RTL) $(SYNTH_INPUTS) $(LSU_ROOT)/flow/lsu_tile/config.mk
 	cp $(TILE)/$(call RESULTS,lsu_tile)/1_2_yosys.v $@
 
 # Tile floorplan, power grid and scan swap
+# The stages after the floorplan read the project's SDC, not the one the floorplan
+# writes: a cell whose master the scan swap changes drops out of the register lists
+# that the SDC built, and the written SDC would keep the short lists.
 # The constraints enter here, so a change to them reruns neither synthesis nor ABC.
 $(TILE)/floorplan.odb: $(TILE)/synth.v $(FLOORPLAN_INPUTS) $(LSU_ROOT)/flow/lsu_tile/pdn.tcl $(LSU_ROOT)/constraints/lsu_tile.sdc
 	cp $(LSU_ROOT)/constraints/lsu_tile.sdc $(TILE)/$(call RESULTS,lsu_tile)/1_2_yosys.sdc
@@ -52,6 +55,7 @@ $(TILE)/floorplan.odb: $(TILE)/synth.v $(FLOORPLAN_INPUTS) $(LSU_ROOT)/flow/lsu_
 	cp $(TILE)/$(call RESULTS,lsu_tile)/1_synth.odb $(TILE)/synth.odb
 	$(OPENROAD) -python -exit $(LSU_ROOT)/flow/floorplan.py lsu_tile $(TILE)/synth.odb $(TILE)
 	$(TILE_ORFS) do-floorplan
+	cp $(LSU_ROOT)/constraints/lsu_tile.sdc $(TILE)/$(call RESULTS,lsu_tile)/2_floorplan.sdc
 	cp $(TILE)/$(call RESULTS,lsu_tile)/2_floorplan.odb $@
 
 # Tile placement, buffering and setup repair
@@ -88,6 +92,7 @@ $(TOP)/floorplan.odb: $(TOP)/synth.v $(FLOORPLAN_INPUTS) $(LSU_ROOT)/flow/tourma
 	cp $(TOP)/$(call RESULTS,tourmalet_lsu)/1_synth.odb $(TOP)/synth.odb
 	$(OPENROAD) -python -exit $(LSU_ROOT)/flow/floorplan.py tourmalet_lsu $(TOP)/synth.odb $(TOP)
 	$(TOP_ORFS) do-floorplan
+	cp $(LSU_ROOT)/constraints/tourmalet_lsu.sdc $(TOP)/$(call RESULTS,tourmalet_lsu)/2_floorplan.sdc
 	cp $(TOP)/$(call RESULTS,tourmalet_lsu)/2_floorplan.odb $@
 
 # Top placement, buffering and setup repair

@@ -94,8 +94,3 @@ puts "scan_swap: $swapped flops swapped to SDFH, $opened clock gates opened in s
 if {$swapped == 0} {
   error "scan_swap: no flop swapped"
 }
-
-# Read the constraints again
-# A cell whose master is swapped drops out of the register lists that the SDC built, so
-# the crossings' bounds would lose their flops in every database the flow writes next.
-read_sdc $::env(LSU_SDC)

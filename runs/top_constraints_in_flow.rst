@@ -25,7 +25,10 @@ synchronisers. The scan swap after the floorplan changes every other flop's mast
 and a cell whose master changes drops out of the register lists that the SDC had
 built, so every database the flow wrote afterwards carried the short lists. The same
 placed database timed with the project's SDC read 82 pclk registers and met the
-crossing. The scan swap now reads the SDC again after swapping.
+crossing. Reading the SDC again after the swap crashed OpenSTA
+(``sta::PathDelay::mergeable``, signal 11), since the old bounds still pointed at
+the swapped cells. The stages after the floorplan now read the project's SDC
+itself in place of the one the floorplan writes.
 
 Timed with the project's SDC, P3's placement read -15.1 ps and -0.047 ns. What is
 left is the squash and commit broadcast into the farthest tiles (-15.1 ps at
