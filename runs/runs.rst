@@ -31,7 +31,7 @@ that decided something.
      - not run
      - not run
      - 3,801
-     - :doc:`tile_placement`
+     - ``tile_placement.rst``
    * - T2
      - 6d5523d
      - lsu_tile
@@ -42,7 +42,7 @@ that decided something.
      - not run
      - not run
      - 3,923
-     - :doc:`tile_placement`
+     - ``tile_placement.rst``
    * - T3
      - 9cfe6ee
      - lsu_tile
@@ -53,7 +53,7 @@ that decided something.
      - not run
      - not run
      - 4,431
-     - :doc:`tile_placement`
+     - ``tile_placement.rst``
    * - T3
      - 9cfe6ee
      - lsu_tile
@@ -64,7 +64,18 @@ that decided something.
      - 0
      - not run
      - not read
-     - :doc:`tile_placement`
+     - ``tile_placement.rst``
+   * - T3
+     - 9cfe6ee
+     - lsu_tile
+     - detailed route and GDS
+     - -10.1
+     - -0.039
+     - not read
+     - 0
+     - 0 router markers
+     - 4,885
+     - ``tile_signoff.rst``
    * - P1
      - 9cfe6ee
      - tourmalet_lsu
@@ -75,4 +86,37 @@ that decided something.
      - not run
      - not run
      - not read
-     - :doc:`top_tile_views`
+     - ``top_tile_views.rst``
+   * - P2
+     - c445920
+     - tourmalet_lsu
+     - placement with setup repair
+     - -705.4
+     - -441.7
+     - 0.4
+     - not run
+     - not run
+     - 6,622
+     - ``top_constraints_in_flow.rst``
+   * - P3
+     - 8aa9a84
+     - tourmalet_lsu
+     - placement with setup repair
+     - -209.0
+     - -16.2
+     - 0.4
+     - not run
+     - not run
+     - 6,587
+     - ``top_constraints_in_flow.rst``
+   * - P5
+     - e4df984
+     - tourmalet_lsu
+     - placement with setup repair
+     - -5.1
+     - -0.016
+     - 0.2
+     - not run
+     - not run
+     - 6,573
+     - ``top_constraints_in_flow.rst``

@@ -63,3 +63,15 @@ queue head).
      - -15.1
      - -0.047
      - ``g_col[0].u_tile/ctl_cmt_iter[1]``
+
+Run P5 placed the top with the project's SDC in every stage after the floorplan. The
+setup repair after placement started at -108.3 ps and ended at -5.1 ps and
+-0.016 ns, with hold at +0.2 ps and 0.4% SLVT cells. The placement report's lines::
+
+   setup_wns_ps -5.1
+   setup_tns_ps -16.1
+   hold_wns_ps 0.2
+   slvt_pct 0.4
+
+Both levels are now within the 59 ps (5% of the period) that placement was to
+reach. The top's views of the tile still come from the tile's clock-tree database.

@@ -41,3 +41,10 @@ name = "lsu_tile"
 lef = "build/lsu_tile/lsu_tile.lef"
 gds = "build/lsu_tile/orfs/results/asap7/lsu_tile/base/6_final.gds"
 lib = { slow = "build/lsu_tile/lsu_tile_slow.lib", typical = "build/lsu_tile/lsu_tile_typical.lib", fast = "build/lsu_tile/lsu_tile_fast.lib" }
+
+# Scan flops replace the plain flops after the floorplan; functional mode holds the scan enable low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location"

@@ -1,0 +1,32 @@
+First sign-off run of the tile
+==============================
+
+Run T3 took ``lsu_tile`` through detailed routing, fill and GDS. The router ended
+with no markers after four passes (13,358, 2,194, 1,700, 31, then 5 and 0). The
+flow's final report read -10.1 ps and -0.039 ns of setup at SS.
+
+``signoff run signoff/lsu_tile.toml`` was then run whole on that layout (commit
+e4df984 plus the pending list). It passed 22 checks, among them slack at every mode
+and corner (setup +1.6 ps, hold +1.1 ps after extraction), clocks, electrical, routing,
+power (10.46 mW in the power-virus run), IR drop inside the tile, DRC, LVS, gate
+simulation from four starts on both netlists, coverage and mutants. It failed five::
+
+   FAIL  structure    4 of 6 items passed
+           fail constant_output: ... scan_out[0], scan_out[1], scan_out[2], scan_out[3]
+           fail unread_input: ... scan_in[0], scan_in[1], scan_in[2], scan_in[3]
+   FAIL  equiv        4 of 5 items passed
+           fail registers: 6209 of 6209 registers' next states differ from the synthesised netlist
+   FAIL  rtl          4 of 5 items passed
+   FAIL  slack        30 of 31 items passed
+           fail pending/*: nothing fails under the pending row lsu_tile:slack: remove the row
+   ERROR record       runs/signoff.csv has no row for lsu_tile
+
+The equivalence checks compared scan flops with plain ones, because the
+configuration did not say that scan is added after the floorplan. It now lists the
+scan ports and holds ``scan_en`` low under ``[[inserted]]``. The slack row was removed,
+since extracted timing meets where the flow's own estimate did not. The structure
+failure is real: the chains are not stitched yet, so the scan inputs drive nothing
+and the scan outputs are tied low. It stands in the pending list.
+
+The routed utilisation is 53.9% (4,885 um2 of cells in a 9,066 um2 core), under the
+56% target, so the next tile run takes a smaller outline.
