@@ -64,3 +64,10 @@ repair, global routing read -2.7 ps and -0.012 ns with no overflow on any layer.
 
 Not checked in these runs: hold after the clock tree, clock skew, and anything that
 needs the routed layout.
+
+The floorplan and scan check that CI runs (``scripts/check_floorplan.py``) passed 10
+of 10 items on T3's placed tile. It was seen to fail once on a bad input: with
+``col_ld_valid`` moved to the east edge it printed
+``FAIL pin_sides: 1 misplaced, first col_ld_valid on east, expected west`` and exited
+with 1, and a missing file and a corrupt database also stopped it with a non-zero
+exit.
