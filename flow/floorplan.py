@@ -1,7 +1,4 @@
 # Tourmalet-LSU floorplan generator
-#
-# Run as: openroad -python -exit flow/floorplan.py LEVEL SYNTH_ODB OUTPUT_DIR
-# Writes OUTPUT_DIR/floorplan.mk (outline) and OUTPUT_DIR/floorplan.tcl (pins, tiles, macros).
 
 import math
 import re

@@ -1,8 +1,4 @@
-# Tourmalet-LSU flow through global placement
-#
-# make -f flow/flow.mk tile-place     synthesis, floorplan and global placement of lsu_tile
-# make -f flow/flow.mk top-place      the same for tourmalet_lsu, on the tile's views
-# Each stage saves its database under build/LEVEL/ and reruns only when its inputs change.
+# Tourmalet-LSU flow stages
 
 LSU_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
