@@ -4,9 +4,9 @@ THREADS ?= 8
 SIGNOFF ?= signoff
 BUILD = build
 
-.PHONY: all ci check bench mutants early floorplan-check model place views signoff clean
+.PHONY: all ci check bench mutants early floorplan-check model place views handoff signoff signoff-runs signoff-scripts clean
 
-all: views
+all: handoff
 
 include flow/flow.mk
 -include model/model.mk
@@ -23,7 +23,9 @@ bench:
 	$(SIGNOFF) run signoff/tourmalet_lsu.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/ci/bench
 
 # Place the tile and synthesise the top
-place: tile-place top-synth
+# Top synthesis needs only the tile's pins, which the placed tile's views give.
+place:
+	$(MAKE) tile-place top-synth TILE_STAGE=3_place
 
 # Judge constraints and taps before routing
 early: place
@@ -34,7 +36,42 @@ early: place
 floorplan-check: tile-place
 	openroad -python -exit scripts/check_floorplan.py lsu_tile $(BUILD)/lsu_tile/placed.odb flow/lsu_tile/config.mk
 
-views: tile-views
+views: tile-views top-views
+
+# Hand-off views of both levels
+HANDOFF = $(BUILD)/handoff
+TILE_FINAL = $(BUILD)/lsu_tile/orfs/results/asap7/lsu_tile/base
+TOP_FINAL = $(BUILD)/tourmalet_lsu/orfs/results/asap7/tourmalet_lsu/base
+handoff: views
+	mkdir -p $(HANDOFF)/lsu_tile $(HANDOFF)/tourmalet_lsu
+	cp $(TILE_FINAL)/6_final.gds $(HANDOFF)/lsu_tile/lsu_tile.gds
+	cp $(TILE_FINAL)/6_final.v $(HANDOFF)/lsu_tile/lsu_tile.v
+	cp $(TILE_FINAL)/6_final.spef $(HANDOFF)/lsu_tile/lsu_tile.spef
+	cp $(BUILD)/lsu_tile/lsu_tile.lef $(BUILD)/lsu_tile/lsu_tile_*.lib $(HANDOFF)/lsu_tile/
+	cp constraints/lsu_tile.sdc $(HANDOFF)/lsu_tile/
+	cp $(TOP_FINAL)/6_final.gds $(HANDOFF)/tourmalet_lsu/tourmalet_lsu.gds
+	cp $(TOP_FINAL)/6_final.v $(HANDOFF)/tourmalet_lsu/tourmalet_lsu.v
+	cp $(TOP_FINAL)/6_final.spef $(HANDOFF)/tourmalet_lsu/tourmalet_lsu.spef
+	cp $(BUILD)/tourmalet_lsu/tourmalet_lsu.lef $(BUILD)/tourmalet_lsu/tourmalet_lsu_*.lib $(HANDOFF)/tourmalet_lsu/
+	cp constraints/tourmalet_lsu.sdc $(HANDOFF)/tourmalet_lsu/
+	@echo "handoff: views of both levels in $(HANDOFF)"
+
+# Sign-off of every level from the routed databases, then the project's own checks
+# The tile's run must pass before the top's, whose levels check reads it.
+signoff: signoff-runs signoff-scripts
+
+signoff-runs: handoff
+	$(SIGNOFF) run signoff/lsu_tile.toml -j $(THREADS) --record
+	$(SIGNOFF) run signoff/tourmalet_lsu.toml -j $(THREADS) --record
+
+signoff-scripts: signoff-runs
+	openroad -python -exit scripts/check_floorplan.py lsu_tile $(BUILD)/signoff/lsu_tile/layout/final.odb flow/lsu_tile/config.mk
+	openroad -python -exit scripts/check_floorplan.py tourmalet_lsu $(BUILD)/signoff/tourmalet_lsu/layout/final.odb flow/tourmalet_lsu/config.mk
+	sta -no_splash -exit scripts/flat_timing.tcl
+	python3 scripts/slvt_share.py
+	python3 scripts/ir_hierarchy.py
+	python3 scripts/ir_maps.py $(BUILD)/signoff/lsu_tile --out $(BUILD)/ir_maps
+	python3 scripts/ir_maps.py $(BUILD)/signoff/tourmalet_lsu --out $(BUILD)/ir_maps
 
 clean:
 	rm -rf $(BUILD)/lsu_tile $(BUILD)/tourmalet_lsu $(BUILD)/ci

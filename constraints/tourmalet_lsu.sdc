@@ -49,7 +49,10 @@ set_load 5 [all_outputs]
 set_load 10 [get_ports {ctl_mis_valid[*] ctl_mis_iter[*]}]
 
 # Port drivers
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing views are written without drivers, since the chip drives its pins.
+if {![info exists ::lsu_view]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

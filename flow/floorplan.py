@@ -9,7 +9,8 @@ import odb
 # outline targets
 TILE_UTILISATION = 0.56
 TILE_ASPECT = 1.5
-ROUTED_GROWTH = 1.16
+# The first routed tile grew 11.5% from the scan netlist, mostly buffers and hold cells.
+ROUTED_GROWTH = 1.115
 TILE_MARGIN_UM = 1.08
 TOP_MARGIN_UM = 2.16
 CHANNEL_MIN_UM = 4.32

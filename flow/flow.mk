@@ -23,18 +23,48 @@ TOP_RTL = $(COMMON_RTL) $(wildcard $(LSU_ROOT)/rtl/top/*.sv)
 SYNTH_INPUTS = $(LSU_ROOT)/flow/synth.tcl
 FLOORPLAN_INPUTS = $(LSU_ROOT)/flow/floorplan.py $(LSU_ROOT)/flow/scan_swap.tcl
 
-.PHONY: tile-synth tile-floorplan tile-place tile-views top-synth top-floorplan top-place
+# Content stamps
+# Each stage depends on a stamp of its inputs, which is rewritten only when their
+# content changes. A fresh checkout then reruns no stage whose inputs it left unchanged.
+STAMP = python3 $(LSU_ROOT)/flow/stamp.py
+.PHONY: stamps
+stamps:
+$(TILE)/synth.stamp: stamps
+	@$(STAMP) $@ $(TILE_RTL) $(SYNTH_INPUTS) $(LSU_ROOT)/flow/lsu_tile/config.mk
+$(TILE)/floorplan.stamp: stamps
+	@$(STAMP) $@ $(FLOORPLAN_INPUTS) $(LSU_ROOT)/flow/lsu_tile/pdn.tcl $(LSU_ROOT)/constraints/lsu_tile.sdc
+$(TILE)/place.stamp: stamps
+	@$(STAMP) $@ $(LSU_ROOT)/flow/report_place.tcl $(LSU_ROOT)/flow/scan_stitch.tcl
+$(TILE)/route.stamp: stamps
+	@$(STAMP) $@ $(LSU_ROOT)/flow/post_cts.tcl
+$(TILE)/views.stamp: stamps
+	@$(STAMP) $@ $(LSU_ROOT)/flow/write_views.tcl
+$(TOP)/synth.stamp: stamps
+	@$(STAMP) $@ $(TOP_RTL) $(SYNTH_INPUTS) $(LSU_ROOT)/flow/tourmalet_lsu/config.mk
+$(TOP)/floorplan.stamp: stamps $(TILE)/lsu_tile.lef
+	@$(STAMP) $@ $(FLOORPLAN_INPUTS) $(LSU_ROOT)/flow/tourmalet_lsu/pdn.tcl $(LSU_ROOT)/constraints/tourmalet_lsu.sdc $(TILE)/lsu_tile.lef
+$(TOP)/place.stamp: stamps
+	@$(STAMP) $@ $(LSU_ROOT)/flow/report_place.tcl $(LSU_ROOT)/flow/scan_stitch.tcl
+$(TOP)/route.stamp: stamps $(TILE)/lsu_tile.lef
+	@$(STAMP) $@ $(LSU_ROOT)/flow/top_clock.tcl $(LSU_ROOT)/flow/top_clock_post.tcl $(LSU_ROOT)/flow/post_cts.tcl \
+	  $(LSU_ROOT)/flow/tourmalet_lsu/final_report.tcl $(TILE)/lsu_tile_slow.lib $(TILE)/lsu_tile_fast.lib $(TILE)/lsu_tile_slow.latency \
+	  $(TILE)/$(call RESULTS,lsu_tile)/6_final.gds
+
+.PHONY: tile-synth tile-floorplan tile-place tile-route tile-views top-synth top-floorplan top-place top-route top-views
 
 tile-synth: $(TILE)/synth.v
 tile-floorplan: $(TILE)/floorplan.odb
 tile-place: $(TILE)/placed.odb
+tile-route: $(TILE)/routed.odb
 tile-views: $(TILE)/lsu_tile.lef
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
 top-place: $(TOP)/placed.odb
+top-route: $(TOP)/routed.odb
+top-views: $(TOP)/tourmalet_lsu.lef
 
 # Tile synthesis
-$(TILE)/synth.v: $(TILE_RTL) $(SYNTH_INPUTS) $(LSU_ROOT)/flow/lsu_tile/config.mk
+$(TILE)/synth.v: $(TILE)/synth.stamp
 	mkdir -p $(TILE)
 	$(TILE_ORFS) clean_synth synth
 	cp $(TILE)/$(call RESULTS,lsu_tile)/1_synth.odb $(TILE)/synth.odb
@@ -45,7 +75,7 @@ $(TILE)/synth.v: $(TILE_RTL) $(SYNTH_INPUTS) $(LSU_ROOT)/flow/lsu_tile/config.mk
 # writes: a cell whose master the scan swap changes drops out of the register lists
 # that the SDC built, and the written SDC would keep the short lists.
 # The constraints enter here, so a change to them reruns neither synthesis nor ABC.
-$(TILE)/floorplan.odb: $(TILE)/synth.v $(FLOORPLAN_INPUTS) $(LSU_ROOT)/flow/lsu_tile/pdn.tcl $(LSU_ROOT)/constraints/lsu_tile.sdc
+$(TILE)/floorplan.odb: $(TILE)/synth.v $(TILE)/floorplan.stamp
 	cp $(LSU_ROOT)/constraints/lsu_tile.sdc $(TILE)/$(call RESULTS,lsu_tile)/1_2_yosys.sdc
 	$(TILE_ORFS) do-1_synth
 	cp $(TILE)/$(call RESULTS,lsu_tile)/1_synth.odb $(TILE)/synth.odb
@@ -56,18 +86,27 @@ $(TILE)/floorplan.odb: $(TILE)/synth.v $(FLOORPLAN_INPUTS) $(LSU_ROOT)/flow/lsu_
 
 # Tile placement, buffering and setup repair
 # The repaired database replaces the flow's placed one, so the clock tree starts from it.
-$(TILE)/placed.odb: $(TILE)/floorplan.odb $(LSU_ROOT)/flow/report_place.tcl
+$(TILE)/placed.odb: $(TILE)/floorplan.odb $(TILE)/place.stamp
 	$(TILE_ORFS) do-place
 	$(TILE_ORFS) do-3_6_place_repair_timing
 	cp $(TILE)/$(call RESULTS,lsu_tile)/3_6_place_repair_timing.odb $(TILE)/$(call RESULTS,lsu_tile)/3_place.odb
 	cp $(TILE)/$(call RESULTS,lsu_tile)/3_6_place_repair_timing.odb $@
 
+# Tile clock tree, routing, final report and GDS
+$(TILE)/routed.odb: $(TILE)/placed.odb $(TILE)/route.stamp
+	$(TILE_ORFS) do-cts
+	$(TILE_ORFS) do-route
+	$(TILE_ORFS) do-finish
+	$(TILE_ORFS) do-gds
+	cp $(TILE)/$(call RESULTS,lsu_tile)/6_final.odb $@
+
 # Tile views for the top
 # Each corner's view is written in a session of its own, from an SDC without port
-# drivers. Views from the placed or clock-tree tile are estimates until the routed tile
-# replaces them (TILE_STAGE=6_final).
-TILE_STAGE ?= 3_place
-$(TILE)/lsu_tile.lef: $(TILE)/placed.odb $(LSU_ROOT)/flow/write_views.tcl
+# drivers. Views from the placed tile (TILE_STAGE=3_place) let the top's floorplan start
+# early; the top's clock tree and sign-off take the routed tile's.
+TILE_STAGE ?= 6_final
+TILE_VIEW_SOURCE = $(if $(filter 6_final,$(TILE_STAGE)),$(TILE)/routed.odb,$(TILE)/placed.odb)
+$(TILE)/lsu_tile.lef: $(TILE_VIEW_SOURCE) $(TILE)/views.stamp
 	$(TILE_ORFS) CORNERS=slow VIEW_SOURCE=$(TILE_STAGE) RUN_SCRIPT=$(LSU_ROOT)/flow/write_views.tcl run
 	$(TILE_ORFS) CORNERS=fast VIEW_SOURCE=$(TILE_STAGE) RUN_SCRIPT=$(LSU_ROOT)/flow/write_views.tcl run
 	$(TILE_ORFS) CORNERS=typical VIEW_SOURCE=$(TILE_STAGE) RUN_SCRIPT=$(LSU_ROOT)/flow/write_views.tcl run
@@ -75,14 +114,14 @@ $(TILE)/lsu_tile.lef: $(TILE)/placed.odb $(LSU_ROOT)/flow/write_views.tcl
 # Top synthesis
 # The tile's views are only needed to exist here: synthesis reads the tile's pins, and the
 # floorplan reads its outline.
-$(TOP)/synth.v: $(TOP_RTL) $(SYNTH_INPUTS) $(LSU_ROOT)/flow/tourmalet_lsu/config.mk | $(TILE)/lsu_tile.lef
+$(TOP)/synth.v: $(TOP)/synth.stamp | $(TILE)/lsu_tile.lef
 	mkdir -p $(TOP)
 	$(TOP_ORFS) clean_synth synth
 	cp $(TOP)/$(call RESULTS,tourmalet_lsu)/1_synth.odb $(TOP)/synth.odb
 	cp $(TOP)/$(call RESULTS,tourmalet_lsu)/1_2_yosys.v $@
 
 # Top floorplan, macros, power grid and scan swap
-$(TOP)/floorplan.odb: $(TOP)/synth.v $(FLOORPLAN_INPUTS) $(LSU_ROOT)/flow/tourmalet_lsu/pdn.tcl $(LSU_ROOT)/constraints/tourmalet_lsu.sdc $(TILE)/lsu_tile.lef
+$(TOP)/floorplan.odb: $(TOP)/synth.v $(TOP)/floorplan.stamp
 	cp $(LSU_ROOT)/constraints/tourmalet_lsu.sdc $(TOP)/$(call RESULTS,tourmalet_lsu)/1_2_yosys.sdc
 	$(TOP_ORFS) do-1_synth
 	cp $(TOP)/$(call RESULTS,tourmalet_lsu)/1_synth.odb $(TOP)/synth.odb
@@ -92,8 +131,24 @@ $(TOP)/floorplan.odb: $(TOP)/synth.v $(FLOORPLAN_INPUTS) $(LSU_ROOT)/flow/tourma
 	cp $(TOP)/$(call RESULTS,tourmalet_lsu)/2_floorplan.odb $@
 
 # Top placement, buffering and setup repair
-$(TOP)/placed.odb: $(TOP)/floorplan.odb $(LSU_ROOT)/flow/report_place.tcl
+$(TOP)/placed.odb: $(TOP)/floorplan.odb $(TOP)/place.stamp
 	$(TOP_ORFS) do-place
 	$(TOP_ORFS) do-3_6_place_repair_timing
 	cp $(TOP)/$(call RESULTS,tourmalet_lsu)/3_6_place_repair_timing.odb $(TOP)/$(call RESULTS,tourmalet_lsu)/3_place.odb
 	cp $(TOP)/$(call RESULTS,tourmalet_lsu)/3_6_place_repair_timing.odb $@
+
+# Top clock trunk and tree, routing, final report and GDS
+# The tree balances the top's registers against the routed tile's views, which the
+# route stamp follows.
+$(TOP)/routed.odb: $(TOP)/placed.odb $(TOP)/route.stamp
+	$(TOP_ORFS) do-cts
+	$(TOP_ORFS) do-route
+	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) do-gds
+	cp $(TOP)/$(call RESULTS,tourmalet_lsu)/6_final.odb $@
+
+# Top views for chip integration
+$(TOP)/tourmalet_lsu.lef: $(TOP)/routed.odb $(TILE)/views.stamp
+	$(TOP_ORFS) CORNERS=slow VIEW_SOURCE=6_final RUN_SCRIPT=$(LSU_ROOT)/flow/write_views.tcl run
+	$(TOP_ORFS) CORNERS=fast VIEW_SOURCE=6_final RUN_SCRIPT=$(LSU_ROOT)/flow/write_views.tcl run
+	$(TOP_ORFS) CORNERS=typical VIEW_SOURCE=6_final RUN_SCRIPT=$(LSU_ROOT)/flow/write_views.tcl run

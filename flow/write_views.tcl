@@ -1,4 +1,4 @@
-# Tile timing view and abstract
+# Timing view and abstract
 
 # Load one corner
 # Each corner is written in a session of its own. With several corners loaded, the fast
@@ -24,12 +24,19 @@ if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
 
 # Write the views
 # Once the clock tree is built, its latency goes into the arcs and the source latency
-# is zero. A placed tile has no tree yet and keeps an ideal clock.
+# is zero. A placed block has no tree yet and keeps an ideal clock.
 if {[string index $stage 0] >= 4} {
   set_propagated_clock [all_clocks]
 }
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -scene $corner $::env(LSU_BUILD)/lsu_tile_$corner.lib
+
+# Record the mean insertion delay, which the top's clock tree balances against
+set latency [open $::env(LSU_BUILD)/$::env(DESIGN_NAME)_$corner.latency w]
+puts $latency [format %.1f [mean_clock_arrival clk]]
+close $latency
+
+# Write the timing view and the abstract
+write_timing_model -scene $corner $::env(LSU_BUILD)/$::env(DESIGN_NAME)_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(LSU_BUILD)/lsu_tile.lef
+  write_abstract_lef -bloat_occupied_layers $::env(LSU_BUILD)/$::env(DESIGN_NAME).lef
 }

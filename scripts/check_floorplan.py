@@ -175,6 +175,103 @@ def check_scan(block):
            + (f", first {open_gates[0]}" if open_gates else ""))
 
 
+def clock_port(net, depth=0):
+    """The input port that clocks a net, through clock gates and buffers."""
+    if net is None or depth > 32:
+        return None
+    for term in net.getBTerms():
+        if term.getIoType() == "INPUT":
+            return term.getName()
+    for iterm in net.getITerms():
+        if not iterm.isOutputSignal():
+            continue
+        inst = iterm.getInst()
+        master = inst.getMaster().getName()
+        if master.startswith("ICG"):
+            return clock_port(inst.findITerm("CLK").getNet(), depth + 1)
+        if master.startswith(("BUF", "HB", "CKINV", "INV")):
+            return clock_port(inst.findITerm("A").getNet(), depth + 1)
+    return None
+
+
+def chain_next(net):
+    """Shift inputs and ports that a net reaches through buffers."""
+    found = []
+    ports = []
+    pending = [net]
+    seen = set()
+    while pending:
+        current = pending.pop()
+        if current is None or current.getName() in seen:
+            continue
+        seen.add(current.getName())
+        ports.extend(term.getName() for term in current.getBTerms() if term.getIoType() == "OUTPUT")
+        for iterm in current.getITerms():
+            if iterm.isOutputSignal() or not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            master = inst.getMaster()
+            pin = iterm.getMTerm().getName()
+            if master.getName().startswith("SDFH") and pin == "SI":
+                found.append(("flop", inst, pin))
+            elif master.isBlock() and pin.startswith("scan_in"):
+                found.append(("block", inst, pin))
+            elif master.getName().startswith("BUF"):
+                pending.append(inst.findITerm("Y").getNet())
+    return found, ports
+
+
+def check_chains(block):
+    chains = sorted((term for term in block.getBTerms() if bus_name(term.getName()) == "scan_in"),
+                    key=lambda term: bit_index(term.getName()))
+    on_chain = {}
+    problems = []
+    lengths = []
+    for term in chains:
+        index = bit_index(term.getName())
+        net = term.getNet()
+        domains = set()
+        length = 0
+        last = None
+        while True:
+            found, ports = chain_next(net)
+            if len(found) > 1:
+                problems.append(f"chain {index} branches after {last}")
+                break
+            if not found:
+                if ports != [f"scan_out[{index}]"]:
+                    problems.append(f"chain {index} ends at {ports or 'nothing'} after {last}")
+                break
+            kind, inst, pin = found[0]
+            name = inst.getName()
+            if name in on_chain:
+                problems.append(f"chain {index} meets chain {on_chain[name]} at {name}")
+                break
+            on_chain[name] = index
+            if kind == "block":
+                # a hardened block's chain counts as one stage
+                net = inst.findITerm(pin.replace("scan_in", "scan_out")).getNet()
+                domains.add(clock_port(inst.findITerm("clk").getNet()))
+                length += 1
+            else:
+                net = inst.findITerm("QN").getNet()
+                domains.add(clock_port(inst.findITerm("CLK").getNet()))
+                length += 1
+            last = name
+        if len(domains) != 1 or None in domains:
+            problems.append(f"chain {index} has clocks {sorted(str(d) for d in domains)}")
+        if last is not None and re.search(r"_sync\.meta", last):
+            problems.append(f"chain {index} ends on the synchroniser first stage {last}")
+        lengths.append(length)
+    off = [inst.getName() for inst in block.getInsts()
+           if inst.getMaster().getName().startswith("SDFH") and inst.getName() not in on_chain]
+    record("scan_chains", bool(chains) and not problems and not off,
+           f"{len(chains)} chains, stages {min(lengths, default=0)} to {max(lengths, default=0)}, "
+           f"{len(off)} scan flops off every chain"
+           + (f", first {off[0]}" if off else "")
+           + (f"; {problems[0]}" if problems else ""))
+
+
 def utilisation_pct(block, dbu):
     core = block.getCoreArea()
     core_area = core.dx() * core.dy() / dbu / dbu
@@ -332,6 +429,7 @@ def main():
     check_supply_pins(level, block)
     check_placed(block)
     check_scan(block)
+    check_chains(block)
     if level == "lsu_tile":
         check_tile(block, dbu, die)
     else:

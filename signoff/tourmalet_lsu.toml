@@ -1,4 +1,4 @@
-include = "signoff/tourmalet_lsu.limits.toml"
+include = ["signoff/tourmalet_lsu.limits.toml", "signoff/tourmalet_lsu.bumps.toml"]
 design = "design.json"
 patience = 3
 

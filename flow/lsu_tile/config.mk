@@ -43,6 +43,8 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 # Placement
+# Chains are stitched by location once the flops are placed.
+export POST_GLOBAL_PLACE_TCL = $(LSU_ROOT)/flow/scan_stitch.tcl
 export PLACE_DENSITY = 0.64
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(LSU_ROOT)/flow/report_place.tcl
 

@@ -29,6 +29,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfil
   $(TILE_VIEWS)/lsu_tile_fast.lib
 export DFF_LIB_FILE = $(firstword $(WC_NLDM_DFF_LIB_FILE))
 export GDS_ALLOW_EMPTY = fake.*
+export ADDITIONAL_GDS = $(TILE_VIEWS)/orfs/results/asap7/lsu_tile/base/6_final.gds
 
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
@@ -52,12 +53,21 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Placement
+# Chains are stitched by location once the flops are placed.
+export POST_GLOBAL_PLACE_TCL = $(LSU_ROOT)/flow/scan_stitch.tcl
 export PLACE_DENSITY = 0.55
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(LSU_ROOT)/flow/report_place.tcl
 
 # Clock tree and repair
 # Port budgets follow the built tree, so the SDC is read again after it.
+# The trunk is built ahead of the tree builder, and the bands are balanced against the
+# tile's insertion delay after it.
+export PRE_CTS_TCL = $(LSU_ROOT)/flow/top_clock.tcl
+export LSU_TILE_LATENCY = $(TILE_VIEWS)/lsu_tile_slow.latency
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(LSU_ROOT)/flow/post_cts.tcl
+export POST_CTS_TCL = $(LSU_ROOT)/flow/top_clock_post.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(LSU_ROOT)/flow/tourmalet_lsu/final_report.tcl

@@ -40,7 +40,7 @@ module lsu_tile
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
-  // Scan chains are stitched at synthesis, so scan_in has no RTL load.
+  // Scan chains are stitched after placement, so scan_in has no RTL load.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [TILE_SCAN_CHAINS-1:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */

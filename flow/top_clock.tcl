@@ -1,0 +1,150 @@
+# Top clock trunk
+
+# The core clock runs from its pin to a balanced north-south trunk with one tap per tile
+# row. Each tap drives its tile's clock pin and a band buffer, under which the tree
+# builder clocks the top registers of that row. The register files come off the clock
+# here and are joined again after the tree, ahead of their bank registers.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set trunk_master [$db findMaster BUFx16f_ASAP7_75t_L]
+set band_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set site_um 0.054
+set row_um 0.27
+
+# Place one clock buffer and give it an output net
+proc ::top_clock_buffer {name master input x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block $master $name]
+  set x_grid [expr {int(round($x / $::top_clock_site_um)) * round($::top_clock_site_um * $dbu)}]
+  set y_grid [expr {int(round($y / $::top_clock_row_um)) * round($::top_clock_row_um * $dbu)}]
+  $inst setLocation $x_grid $y_grid
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
+}
+set ::top_clock_site_um $site_um
+set ::top_clock_row_um $row_um
+
+# Find the tiles and their clock pins, south to north
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] == "lsu_tile"} {
+    set box [[$inst findITerm clk] getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    lappend tiles [list $y [expr {[$box xMax] / double($dbu)}] $inst]
+  }
+}
+set tiles [lsort -real -index 0 $tiles]
+if {[llength $tiles] != 8} {
+  error "top_clock: found [llength $tiles] tiles, expected 8"
+}
+
+# Take every sink off the clock net
+set sinks {}
+foreach iterm [$clock_net getITerms] {
+  lappend sinks $iterm
+  $iterm disconnect
+}
+
+# Build the trunk from the pin to the taps
+set trunk_x [expr {[lindex $tiles 0 1] + 3.0}]
+set tap_y {}
+foreach tile $tiles {
+  lappend tap_y [lindex $tile 0]
+}
+set port_box [$clock_port getBBox]
+set entry [::top_clock_buffer clk_trunk_entry $trunk_master $clock_net \
+  [expr {[$port_box xMin] / double($dbu) - 4.0}] [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]]
+
+# Each level halves the span, down to one tap per row
+set level_nets [list $entry]
+set level_y [list [expr {([lindex $tap_y 0] + [lindex $tap_y end]) / 2.0}]]
+set spans [list $tap_y]
+set depth 0
+while {[llength [lindex $spans 0]] > 1} {
+  set next_nets {}
+  set next_spans {}
+  foreach net $level_nets span $spans {
+    set half [expr {[llength $span] / 2}]
+    foreach part [list [lrange $span 0 [expr {$half - 1}]] [lrange $span $half end]] {
+      set y [expr {([lindex $part 0] + [lindex $part end]) / 2.0}]
+      set name clk_trunk_${depth}_[llength $next_nets]
+      lappend next_nets [::top_clock_buffer $name $trunk_master $net $trunk_x $y]
+      lappend next_spans $part
+    }
+  }
+  set level_nets $next_nets
+  set spans $next_spans
+  incr depth
+}
+set tap_nets $level_nets
+
+# Join each tile to its tap and give the row a band buffer
+set band_nets {}
+foreach tile $tiles tap $tap_nets {
+  set inst [lindex $tile 2]
+  set row [lsearch -exact $tap_nets $tap]
+  [$inst findITerm clk] connect $tap
+  lappend band_nets [::top_clock_buffer clk_band_$row $band_master $tap [expr {$trunk_x + 4.0}] [lindex $tile 0]]
+}
+
+# Hand each register and clock gate to the band of its row
+set ::top_clock_sram_pins {}
+set band_count [lrepeat 8 0]
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[$master getName] == "lsu_tile"} {
+    continue
+  }
+  if {[$master isBlock]} {
+    lappend ::top_clock_sram_pins [list [$inst getName] [[$iterm getMTerm] getName]]
+    continue
+  }
+  set box [$inst getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set row 0
+  for {set index 1} {$index < 8} {incr index} {
+    if {$y > ([lindex $tap_y [expr {$index - 1}]] + [lindex $tap_y $index]) / 2.0} {
+      set row $index
+    }
+  }
+  $iterm connect [lindex $band_nets $row]
+  lset band_count $row [expr {[lindex $band_count $row] + 1}]
+}
+
+# Remove the band buffer of a row without top registers
+foreach net $band_nets count $band_count {
+  if {$count == 0} {
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+}
+
+# Name the nets the tree builder is to buffer
+# Listed nets are the only ones built, so every clock gate's output and the APB clock
+# go in with the bands.
+set tree_nets {}
+foreach net $band_nets count $band_count {
+  if {$count > 0} {
+    lappend tree_nets [$net getName]
+  }
+}
+set pclk_net [[$block findBTerm pclk] getNet]
+lappend tree_nets [$pclk_net getName]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets [join $tree_nets " "]]
+puts "top_clock: trunk of $depth levels to 8 taps, band sinks $band_count,\
+  [llength $::top_clock_sram_pins] register-file clock pins held, [llength $tree_nets] nets for the tree"

@@ -1,0 +1,275 @@
+# Top clock balance
+
+# Sourced once the tree builder has clocked the bands. Each band is delayed until its
+# registers' mean arrival meets the tile's registers (the tile's clock pin plus its
+# mean insertion delay from the tile's view), then the register files are joined to the
+# tree where it runs about 50 ps ahead of their bank registers.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set delay_master [$db findMaster BUFx4f_ASAP7_75t_L]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Read the tile's insertion delay
+set handle [open $::env(LSU_TILE_LATENCY)]
+set tile_insertion [string trim [read $handle]]
+close $handle
+
+# Late arrival at a pin, slow corner
+proc ::top_clock_arrival {iterm} {
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+
+# Register clock pins below a clock net
+# The tree builder leaves dummy loads, buffers whose output drives nothing.
+proc ::top_clock_leaves {net} {
+  set leaves {}
+  if {$net == "NULL"} {
+    return $leaves
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || ![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    set name [$master getName]
+    if {[string match ICG* $name]} {
+      lappend leaves {*}[::top_clock_leaves [[$inst findITerm GCLK] getNet]]
+    } elseif {[regexp {^(BUF|HB)} $name]} {
+      lappend leaves {*}[::top_clock_leaves [[$inst findITerm Y] getNet]]
+    } else {
+      lappend leaves $iterm
+    }
+  }
+  return $leaves
+}
+
+# Mean late arrival over a list of pins
+proc ::top_clock_mean {iterms} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr {$sum + [::top_clock_arrival $iterm]}]
+  }
+  return [expr {$sum / max(1, [llength $iterms])}]
+}
+
+# Put one delay buffer in front of a pin
+proc ::top_clock_delay {iterm name} {
+  set block [ord::get_db_block]
+  set input [$iterm getNet]
+  set box [[$iterm getInst] getBBox]
+  set inst [odb::dbInst_create $block $::top_clock_delay_master $name]
+  $inst setLocation [$box xMin] [$box yMin]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  $iterm disconnect
+  $iterm connect $output
+}
+set ::top_clock_delay_master $delay_master
+
+# Balance each band against its tile
+set inserted 0
+set summary {}
+for {set row 0} {$row < 8} {incr row} {
+  set band [$block findInst clk_band_$row]
+  if {$band == "NULL"} {
+    continue
+  }
+  set tap_net [[$band findITerm A] getNet]
+  set tile_pin ""
+  foreach iterm [$tap_net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] == "lsu_tile"} {
+      set tile_pin $iterm
+    }
+  }
+  if {$tile_pin == ""} {
+    error "top_clock_post: no tile on the tap of band $row"
+  }
+  set leaves [::top_clock_leaves [[$band findITerm Y] getNet]]
+
+  # add delay to whichever side is early
+  # One buffer first measures the step, then the rest of the gap goes in at once and a
+  # last buffer can follow.
+  set step_delay 0.0
+  for {set round 0} {$round < 3} {incr round} {
+    set target [expr {[::top_clock_arrival $tile_pin] + $tile_insertion}]
+    set band_mean [::top_clock_mean $leaves]
+    set gap [expr {$target - $band_mean}]
+    if {$round == 1} {
+      set step_delay [expr {abs($first_gap - $gap)}]
+    }
+    if {abs($gap) < 8.0 || ($round > 0 && $step_delay < 1.0)} {
+      break
+    }
+    set count 1
+    if {$round == 1} {
+      set count [expr {max(1, int(round(abs($gap) / $step_delay)))}]
+    }
+    for {set index 0} {$index < $count} {incr index} {
+      if {$gap > 0} {
+        ::top_clock_delay [$band findITerm A] clk_band_${row}_delay_${round}_$index
+      } else {
+        ::top_clock_delay $tile_pin clk_tile_${row}_delay_${round}_$index
+      }
+      incr inserted
+    }
+    set first_gap $gap
+    estimate_parasitics -placement
+  }
+  lappend summary "band $row: tile [format %.0f $target] ps, registers [format %.0f $band_mean] ps"
+}
+
+# Collect the tree's nets and register pins below the bands
+set tree_nets {}
+set register_pins {}
+for {set row 0} {$row < 8} {incr row} {
+  set band [$block findInst clk_band_$row]
+  if {$band == "NULL"} {
+    continue
+  }
+  set nets [list [[$band findITerm Y] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net == "NULL"} {
+      continue
+    }
+    lappend tree_nets $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set name [[$inst getMaster] getName]
+      if {[regexp {^(BUF|HB)} $name]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $name]} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } elseif {![[$inst getMaster] isBlock]} {
+        lappend register_pins $iterm
+      }
+    }
+  }
+}
+
+# Arrival and place of each tree net's loads, the taps' included
+for {set row 0} {$row < 8} {incr row} {
+  set tap [$block findNet clk_trunk_2_${row}_net]
+  if {$tap == "NULL"} {
+    error "top_clock_post: no tap net for row $row"
+  }
+  lappend tree_nets $tap
+}
+set net_points {}
+foreach net $tree_nets {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend net_points [list $net [::top_clock_arrival $iterm] [$box xMin] [$box yMin]]
+      break
+    }
+  }
+}
+
+# Pick the tree net whose loads see the clock nearest a target
+# Each micron of wire to the point counts as 1 ps.
+proc ::top_clock_nearest {net_points target x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set best ""
+  set best_cost 1e9
+  foreach point $net_points {
+    lassign $point net arrival net_x net_y
+    set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]
+    set cost [expr {abs($arrival - $target) + $distance}]
+    if {$cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+    }
+  }
+  if {$best == ""} {
+    error "top_clock_post: no tree net near $x $y"
+  }
+  return $best
+}
+
+# Join the register files ahead of their bank registers
+# Each register file gets a driver of its own beside its clock pins, since their 50 fF
+# would slow a leaf of the tree. The driver's input moves while it misses the target by
+# more than 10 ps, up to three times.
+set driver_master [$db findMaster BUFx6f_ASAP7_75t_L]
+set macros [dict create]
+foreach entry $::top_clock_sram_pins {
+  dict lappend macros [lindex $entry 0] [lindex $entry 1]
+}
+set macro_index 0
+dict for {inst_name pin_names} $macros {
+  # names in the database keep their escapes
+  regexp {^g_bank\\\[(\d+)\\\]} $inst_name -> bank
+  set bank_leaves {}
+  foreach iterm $register_pins {
+    if {[string first "g_bank\\\[$bank\\\].u_bank." [[$iterm getInst] getName]] == 0} {
+      lappend bank_leaves $iterm
+    }
+  }
+  if {![llength $bank_leaves]} {
+    error "top_clock_post: no bank registers clocked for $inst_name"
+  }
+  set bank_mean [::top_clock_mean $bank_leaves]
+  set target [expr {$bank_mean - 50.0}]
+
+  # place the driver west of the clock pins
+  set macro [$block findInst $inst_name]
+  set pin_box [[$macro findITerm [lindex $pin_names 0]] getBBox]
+  set x [expr {[[$macro getBBox] xMin] - 3 * $dbu}]
+  set y [$pin_box yMin]
+  set driver [odb::dbInst_create $block $driver_master clk_macro_$macro_index]
+  $driver setLocation $x $y
+  $driver setPlacementStatus PLACED
+  set output [odb::dbNet_create $block clk_macro_${macro_index}_net]
+  $output setSigType CLOCK
+  [$driver findITerm Y] connect $output
+  foreach pin_name $pin_names {
+    [$macro findITerm $pin_name] connect $output
+  }
+  incr macro_index
+
+  # feed it from the tree, then correct once by the measured driver delay
+  set driver_delay 25.0
+  set input [$driver findITerm A]
+  for {set round 0} {$round < 4} {incr round} {
+    set net [::top_clock_nearest $net_points [expr {$target - $driver_delay}] $x $y]
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    set arrival [::top_clock_arrival [$macro findITerm [lindex $pin_names 0]]]
+    if {abs($arrival - $target) < 10.0} {
+      break
+    }
+    set driver_delay [expr {$arrival - [::top_clock_arrival $input]}]
+  }
+  lappend summary "$inst_name: bank registers [format %.0f $bank_mean] ps, register file [format %.0f $arrival] ps"
+}
+estimate_parasitics -placement
+
+# Report the result
+foreach line $summary {
+  puts "top_clock_post: $line"
+}
+puts "top_clock_post: $inserted delay buffers, [llength $::top_clock_sram_pins] register-file clock pins joined"
+foreach entry $::top_clock_sram_pins {
+  lassign $entry inst_name pin_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  puts "top_clock_post: $inst_name/$pin_name clocked at [format %.0f [::top_clock_arrival $iterm]] ps"
+}
+
+# Repair timing against the built tree
+source [file join [file dirname [info script]] post_cts.tcl]
