@@ -65,6 +65,12 @@ signoff-runs: handoff
 	$(SIGNOFF) run signoff/tourmalet_lsu.toml -j $(THREADS) --record
 
 signoff-scripts: signoff-runs
+	scripts/scan_shift.py lsu_tile $(TILE_FINAL)/6_final.v
+	scripts/scan_shift.py tourmalet_lsu $(TOP_FINAL)/6_final.v --tile $(TILE_FINAL)/6_final.v
+	scripts/reset_four_state.py lsu_tile
+	scripts/reset_four_state.py tourmalet_lsu
+	scripts/reset_four_state.py lsu_tile --netlist $(TILE_FINAL)/6_final.v
+	scripts/reset_four_state.py tourmalet_lsu --netlist $(TOP_FINAL)/6_final.v --tile $(TILE_FINAL)/6_final.v
 	openroad -python -exit scripts/check_floorplan.py lsu_tile $(BUILD)/signoff/lsu_tile/layout/final.odb flow/lsu_tile/config.mk
 	openroad -python -exit scripts/check_floorplan.py tourmalet_lsu $(BUILD)/signoff/tourmalet_lsu/layout/final.odb flow/tourmalet_lsu/config.mk
 	sta -no_splash -exit scripts/flat_timing.tcl

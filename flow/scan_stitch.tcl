@@ -19,6 +19,7 @@ if {$level == "lsu_tile"} {
   error "scan_stitch: no chains defined for $level"
 }
 set row_um 5.4
+set ::scan_port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 
 # Trace a clock pin back to its port through clock gates and buffers
 proc scan_clock_port {net} {
@@ -168,10 +169,18 @@ dict for {port flops} $domains {
       incr stitched
     }
 
-    # move the scan output port off its tie onto the last flop
+    # move the scan output port off its tie onto a buffer after the last flop
+    # The buffer keeps the port's load off the flop's functional net.
     set tied [$scan_out getNet]
     $scan_out disconnect
-    $scan_out connect $previous
+    set last_box [[lindex $run end] getBBox]
+    set port_buffer [odb::dbInst_create $block $::scan_port_buffer scan_out_buffer_$chain]
+    $port_buffer setLocation [$last_box xMin] [$last_box yMin]
+    $port_buffer setPlacementStatus PLACED
+    [$port_buffer findITerm A] connect $previous
+    set port_net [odb::dbNet_create $block scan_out_$chain]
+    [$port_buffer findITerm Y] connect $port_net
+    $scan_out connect $port_net
     if {$tied != "NULL" && [llength [$tied getBTerms]] == 0} {
       set loads 0
       set drivers {}

@@ -52,5 +52,9 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(LSU_ROOT)/flow/report_place.tcl
 # Port budgets follow the built tree, so the SDC is read again after it.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LSU_ROOT)/flow/post_cts.tcl
+# The flow's parasitics read up to 40 ps better than extraction on the reset and
+# match paths, and slews 10% lower, so repair works to margins.
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 20
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 15

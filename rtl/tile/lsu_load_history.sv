@@ -177,8 +177,11 @@ module lsu_load_history
     end
   end
 
+  // Copy element by element, since Icarus rejects a whole unpacked-array assignment.
   always_ff @(posedge clk) begin
-    distance_q <= distance;
+    for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
+      distance_q[candidate] <= distance[candidate];
+    end
     store_iter_q <= st_iter;
   end
 
