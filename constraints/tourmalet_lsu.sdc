@@ -30,6 +30,27 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# Take the tile's insertion delay off its clock pins until the tree is built
+# The tile's views carry its insertion delay in their arcs. With an ideal clock the
+# paths into a tile would read that much too good and those out of it that much too
+# bad, so the flow clocks each tile pin early by the same amount. The tree later
+# balances the top's registers to the tile's.
+if {!([info exists ::clock_tree_built] && $::clock_tree_built) && [info exists ::env(LSU_TILE_LATENCY)]} {
+  set latency_file [open $::env(LSU_TILE_LATENCY)]
+  set tile_insertion [string trim [read $latency_file]]
+  close $latency_file
+  set tile_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == lsu_tile" *] -filter "name == clk"]
+  set_clock_latency [expr {-$tile_insertion}] $tile_clock_pins
+}
+
+# Clear that latency once the tree is built
+# The flow's stage SDCs carry it into the session that builds the tree, where it would
+# stop the tile pins from taking the propagated clock.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set tile_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == lsu_tile" *] -filter "name == clk"]
+  unset_clock_latency $tile_clock_pins
+}
+
 # Hold scan enable and test mode per mode
 if {$sdc_mode eq "func"} {
   # Functional mode runs with the scan muxes and clock-gate test enables off.
@@ -89,14 +110,15 @@ set apb_scan_input [get_ports {scan_in[39]}]
 set apb_scan_output [get_ports {scan_out[39]}]
 
 # Scan ports
-# Shift mode gives every port 5 ns. In the other modes the scan ports have half the
-# period, which is far more than one wire to the first or from the last flop needs.
-# The last chain runs in pclk.
+# Shift mode gives every port 5 ns. In the other modes the core chains' ports have
+# 100 ps outside the block, because a tile's own scan ports take half the period and
+# the wires to the northern tiles run up to 600 um. The last chain runs in pclk and
+# has half its period.
 if {$sdc_mode eq "shift"} {
   set core_scan_budget 5000
   set apb_scan_budget 5000
 } else {
-  set core_scan_budget [expr {$clk_period / 2}]
+  set core_scan_budget 100
   set apb_scan_budget [expr {$pclk_period / 2}]
 }
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs

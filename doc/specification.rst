@@ -347,11 +347,22 @@ and its two macros. The top registers are balanced against the tile's own
 insertion delay, which the tile's timing view gives, so that skew across the
 hierarchy stays within the specification's 100 ps.
 
+The trunk is placed by the flow before the tree builder runs. It is a balanced
+tree of BUFx16f buffers from the ``clk`` pin to the eight taps, each tap beside its
+tile's clock pin. A tap drives the tile's clock pin and a band buffer, and the tree
+builder clocks the row's top registers and clock gates below that band buffer. A row
+without top registers has no band buffer. After the tree is built, delay buffers go
+in ahead of each band buffer until the mean arrival at the row's registers is within
+8 ps of the tile pin's arrival plus the tile's mean insertion delay at SS, which the
+flow writes beside the tile's views.
+
 The macros are clocked about 50 ps ahead of their bank registers. That meets
 the macros' 50 ps hold requirement on all 144 inputs of each macro (2,304 in
 all) without a buffer on each, and gives the macro read path the same margin
-toward the bank output register. The project's flat timing and skew scripts
-measure the offset.
+toward the bank output register. Each macro has a clock driver of its own beside its
+clock pins, fed from the tree net whose arrival is nearest that target, because the
+two 25 fF clock pins would slow a leaf of the tree. The project's flat timing and skew
+scripts measure the offset.
 
 Every clock gate is an integrated clock gate behind the clock-gate wrapper,
 and ``scan_en`` opens every gate in ``shift``.

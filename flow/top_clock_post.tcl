@@ -9,6 +9,7 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set delay_master [$db findMaster BUFx4f_ASAP7_75t_L]
 set_propagated_clock [all_clocks]
+unset_clock_latency [get_pins -of_objects [get_cells -filter "ref_name == lsu_tile" *] -filter "name == clk"]
 estimate_parasitics -placement
 
 # Read the tile's insertion delay

@@ -15,13 +15,27 @@ sdc = ["constraints/tourmalet_lsu.sdc"]
 name = "shift"
 sdc = ["constraints/tourmalet_lsu.sdc"]
 
-# Scan ports outside shift mode carry half the functional period, far more than the
-# wire to the first or from the last flop of a chain needs.
+# Outside shift mode the APB chain's scan ports carry half the APB period, and the
+# core chains' 100 ps, since a tile's own scan ports take half the core period.
+[[timing.port]]
+name = "scan_in[39]"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_out[39]"
+modes = ["func"]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.588]
-output_ns = [0.0, 0.588]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 

@@ -56,6 +56,8 @@ export MAX_ROUTING_LAYER = M7
 # Chains are stitched by location once the flops are placed.
 export POST_GLOBAL_PLACE_TCL = $(LSU_ROOT)/flow/scan_stitch.tcl
 export PLACE_DENSITY = 0.55
+export POST_RESIZE_TCL = $(LSU_ROOT)/flow/scan_repeaters.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(LSU_ROOT)/flow/tourmalet_lsu/place_repair.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(LSU_ROOT)/flow/report_place.tcl
 
 # Clock tree and repair

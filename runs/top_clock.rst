@@ -1,0 +1,78 @@
+Top clock tree and the clocks before it
+=======================================
+
+The top's clock is built in two steps (``flow/top_clock.tcl`` before the tree builder,
+``flow/top_clock_post.tcl`` after it), as the specification's clocking section
+describes. Runs P6 to P8 decided how the top is timed before its tree exists.
+
+First trunk, on a copy of the P5 placement
+------------------------------------------
+
+The scripts were first run in a scratch session on the P5 placement, with a tile
+insertion delay of 250 ps typed in. The trunk of three levels reached the eight taps,
+and the tree builder clocked 2,900 band sinks (registers and clock gates) in seven
+bands. The top row has no top registers, so its band buffer is now left out. The
+balance put every band within 20 ps of its tile::
+
+    top_clock_post: band 0: tile 947 ps, registers 937 ps
+    top_clock_post: band 4: tile 1011 ps, registers 1009 ps
+
+The first register-file hook-up hung the macros' clock pins on the nearest leaf of the
+tree, and their 50 fF slowed it: the macros of bank 7 were clocked 400 ps after their
+registers. Each macro now has a driver of its own, and the driver's input moves along
+the tree until the macro is clocked near its target. In run P7 most macros came 15 to
+60 ps ahead of their bank registers; the two of bank 7, with no band in their row,
+came 58 ps after them.
+
+P6 and P7: an ideal top clock against the routed tile's views
+-------------------------------------------------------------
+
+P6 (commit a9d21ba) placed the top on the views of the routed tile T5, whose arcs hold
+the tile's insertion delay (262 ps mean at SS), while the top's clock was still ideal.
+Placement read -198.9 ps, all on paths out of the tiles, and repair spent itself on
+them. After the tree (P7), the tile's clock came 262 ps later than the ideal clock had
+assumed, and the paths into the tiles, which had read that much too good, failed::
+
+    [INFO RSZ-0094] Found 662 endpoints with setup violations.
+           0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -213.762 |   -55660.7 |   -29888.4 |    662 | scan_out[38]
+
+The 662 endpoints are the tiles' inputs from the top's registers, mostly
+``xb_rd_data`` and the commit and squash broadcasts. P7 was stopped in the repair after
+the tree.
+
+The fix is in the top's SDC: until the tree is built, each tile's clock pin is given a
+latency of minus the tile's mean insertion delay, so that the tile's registers and the
+top's line up as the tree will later line them up. Signoff and the views read the SDC
+with the tree built, where the block does nothing.
+
+The same run showed the scan ports' nets. The scan ports are on the south edge, and a
+net between a port and a tile's pin or a chain's last flop ran up to 600 um with no
+repeater (672 ps of wire on ``scan_out[38]``). ``flow/scan_repeaters.tcl`` now puts a
+repeater every 80 um on such nets after the design repair (193 at the top).
+
+P8: the scan ports' budget
+--------------------------
+
+P8 placed with the latency fix and the repeaters, and its repair after placement
+started at -445 ps on ``g_col[7].u_tile/scan_in[1]``. The top's SDC gave the core
+chains' scan ports half the period outside the block, and the tile's own SDC gives its
+scan ports half the period as well, so nothing was left for the top's wire. The core
+chains' scan ports now have 100 ps outside the top in the functional mode (the APB
+chain keeps half the APB period). Outside shift mode these ports carry no function,
+and the budget only keeps their paths timed. P8 was stopped in that repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - P6 placement
+     - P7 after the tree
+   * - worst setup (ps)
+     - -198.9
+     - -213.8
+   * - setup endpoints failing
+     - not read
+     - 662
+   * - worst path
+     - tile outputs
+     - ``scan_out[38]``, then the tiles' inputs
