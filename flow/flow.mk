@@ -36,7 +36,7 @@ $(TILE)/floorplan.stamp: stamps
 $(TILE)/place.stamp: stamps
 	@$(STAMP) $@ $(LSU_ROOT)/flow/report_place.tcl $(LSU_ROOT)/flow/scan_stitch.tcl
 $(TILE)/route.stamp: stamps
-	@$(STAMP) $@ $(LSU_ROOT)/flow/post_cts.tcl
+	@$(STAMP) $@ $(LSU_ROOT)/flow/post_cts.tcl $(LSU_ROOT)/flow/vt_eco.tcl
 $(TILE)/views.stamp: stamps
 	@$(STAMP) $@ $(LSU_ROOT)/flow/write_views.tcl
 $(TOP)/synth.stamp: stamps
@@ -93,10 +93,12 @@ $(TILE)/placed.odb: $(TILE)/floorplan.odb $(TILE)/place.stamp
 	cp $(TILE)/$(call RESULTS,lsu_tile)/3_6_place_repair_timing.odb $@
 
 # Tile clock tree, routing, final report and GDS
+# The last setup misses are closed by a threshold-voltage ECO on the routed tile.
 $(TILE)/routed.odb: $(TILE)/placed.odb $(TILE)/route.stamp
 	$(TILE_ORFS) do-cts
 	$(TILE_ORFS) do-route
 	$(TILE_ORFS) do-finish
+	$(TILE_ORFS) RUN_SCRIPT=$(LSU_ROOT)/flow/vt_eco.tcl run
 	$(TILE_ORFS) do-gds
 	cp $(TILE)/$(call RESULTS,lsu_tile)/6_final.odb $@
 

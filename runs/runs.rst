@@ -120,3 +120,80 @@ that decided something.
      - not run
      - 6,573
      - ``top_constraints_in_flow.rst``
+   * - T4
+     - 3bdfb1a (working tree before it)
+     - lsu_tile
+     - clock tree, stopped in hold repair (RSZ-0060)
+     - not read
+     - not read
+     - -63.3 (5,679 buffers)
+     - not run
+     - not run
+     - not read
+     - ``tile_scan.rst``
+   * - T5
+     - 3bdfb1a
+     - lsu_tile
+     - detailed route and GDS
+     - -33.9 (sign-off -40.4)
+     - -0.922
+     - +2.8 (sign-off)
+     - 0
+     - 0 router markers
+     - not read
+     - ``tile_scan.rst``
+   * - T6
+     - a9d21ba
+     - lsu_tile
+     - detailed route, GDS, threshold ECO, whole sign-off
+     - 0.0 (sign-off +9.6 after the ECO)
+     - 0.0
+     - +3.0 (sign-off)
+     - 0
+     - 0 router markers
+     - 4,875
+     - ``tile_scan.rst``
+   * - P6
+     - a9d21ba
+     - tourmalet_lsu
+     - placement with setup and hold repair
+     - -198.9
+     - -0.325
+     - 0.0
+     - not run
+     - not run
+     - 6,605
+     - ``top_clock.rst``
+   * - P7
+     - a9d21ba
+     - tourmalet_lsu
+     - clock tree, stopped in setup repair
+     - -213.8
+     - -55.7
+     - not read
+     - not run
+     - not run
+     - not read
+     - ``top_clock.rst``
+   * - P8
+     - 3724150 (working tree before it)
+     - tourmalet_lsu
+     - placement, stopped in setup repair
+     - -445.0
+     - -71.1
+     - not read
+     - not run
+     - not run
+     - not read
+     - ``top_clock.rst``
+   * - P9
+     - 3724150
+     - tourmalet_lsu
+     - placement with setup repair, clock tree
+     - -54.8 (placement)
+     - -0.714
+     - not repaired before the tree
+     - not run
+     - not run
+     - 6,623
+     - ``top_clock.rst``

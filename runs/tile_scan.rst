@@ -55,6 +55,33 @@ For T6 (commit a9d21ba) each scan output gets a buffer of its own when it is sti
 and the tile's repair works to a 20 ps setup margin and 15% slew and capacitance
 margins.
 
+T6: margins and a threshold-voltage ECO
+---------------------------------------
+
+T6 (commit a9d21ba) resynthesised the tile (the load history's distance copy is now
+written element by element, which Icarus needs; the netlist keeps 25,821 cells and
+the same outline). The router took nine passes (15,738, 3,058, 2,565, 165, 73, 23, 11,
+11, then 0 markers), and the flow's final report read 0.0 ps. Sign-off read -1.6 ps on
+one endpoint, ``rst_n`` to ``u_store_buffer.g_entry[1].u_entry.match[6]``, with every
+other check passing; the only other failure was the pending row for the now stitched
+chains, which was removed.
+
+The flow's extraction read that path 9 ps better than sign-off's, so
+``flow/vt_eco.tcl`` swaps the cells of every setup path within 15 ps of a miss to their
+SLVT twins on the routed database (45 cells in one round; the flow's setup went from
++7.3 to +18.9 ps, hold stayed +2.9 ps). The twins share the footprint, so only the GDS
+is written again, and the ECO is a stage of ``make tile-route``. The whole
+``signoff run signoff/lsu_tile.toml --record`` on the ECO'd tile then ended::
+
+    figures: ... power_mw=10.686 period_ns=1.176 setup_slack_ns=0.009603 hold_slack_ns=0.002996 ...
+    SIGNOFF PASS lsu_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The project's own checks on that run: the scan shift simulation through the four
+chains of the final netlist passed (94 s), the four-state reset simulation of the final
+netlist passed, the SLVT share is 2.85%, the floorplan check holds the final layout at
+55.8% utilisation, and the tile's drop at 1.25 times its power is 0.43% on VDD and
+0.41% on VSS (tile alone, top left out).
+
 .. list-table::
    :header-rows: 1
 
@@ -76,3 +103,22 @@ margins.
    * - sign-off hold (ps)
      - not reached
      - +2.8
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T6 before the ECO
+     - T6 after the ECO
+   * - sign-off setup (ps)
+     - -1.6
+     - +9.6
+   * - sign-off hold (ps)
+     - +3.0
+     - +3.0
+   * - SLVT share
+     - not read
+     - 2.85%
+   * - verdict
+     - FAIL (slack, and a stale pending row)
+     - PASS

@@ -61,6 +61,37 @@ chains' scan ports now have 100 ps outside the top in the functional mode (the A
 chain keeps half the APB period). Outside shift mode these ports carry no function,
 and the budget only keeps their paths timed. P8 was stopped in that repair.
 
+P9: setup-only repair after placement, and a latency that outlived the tree
+---------------------------------------------------------------------------
+
+The first P9 placement repaired hold as well, with the tiles' clock pins carrying the
+slow corner's 262 ps at the fast corner too. Hold read -279 ps on paths out of the
+tiles, the repair added about 5,000 hold buffers, and setup fell from -51.6 to
+-256.8 ps. The placement repair of the top now repairs only setup
+(``flow/tourmalet_lsu/place_repair.tcl``); hold is repaired after the tree. Rerun from
+the same detailed placement, P9 ended placement at -54.8 ps (TNS -0.71 ns), on the
+commit and squash broadcasts to the tiles at both ends of the column.
+
+Its first clock tree then failed in repair, with 1,746 setup endpoints at -396 ps and
+5,898 hold endpoints at -444 ps, and hold repair stopped after 10,392 buffers
+(RSZ-0060). A report from a scratch session on the same tree showed the cause::
+
+                  -262.4  913.6   clock network delay (ideal)
+                          878.6 ^ g_col[0].u_tile/clk (lsu_tile)
+
+The stage SDCs that the flow passes between steps carry the project's SDC text, so the
+tree's session set the early latency on the tile pins again, and a latency on a pin
+overrides the propagated clock. The SDC now clears that latency once the tree is built,
+and the balance script clears it before it measures.
+
+The second tree balanced every band within 14 ps of its tile (for example band 0:
+tile 608 ps, registers 599 ps) with 29 delay buffers. Its setup repair started at
+-157 ps on a drain queue's clock-gate enable (624 endpoints): the gates sit near the
+top of their branch, so their enables see a clock up to 100 ps earlier than the
+registers that feed them. At the time of this record the repair had reached -44.8 ps
+on ``col_rd_data[390]``; the rest of the run (hold repair, global and detailed routing,
+GDS) had not finished, and no figure of it is recorded here.
+
 .. list-table::
    :header-rows: 1
 

@@ -216,7 +216,7 @@ def chain_next(net):
                 found.append(("flop", inst, pin))
             elif master.isBlock() and pin.startswith("scan_in"):
                 found.append(("block", inst, pin))
-            elif master.getName().startswith("BUF"):
+            elif master.getName().startswith(("BUF", "HB")):
                 pending.append(inst.findITerm("Y").getNet())
     return found, ports
 
@@ -278,7 +278,8 @@ def utilisation_pct(block, dbu):
     area = 0.0
     for inst in block.getInsts():
         master = inst.getMaster()
-        if master.getName().startswith("TAPCELL"):
+        # taps, fill and decaps take no logic
+        if master.getName().startswith(("TAPCELL", "FILLER", "DECAP")):
             continue
         area += master.getWidth() * master.getHeight() / dbu / dbu
     return 100.0 * area / core_area
@@ -289,7 +290,7 @@ def check_tile(block, dbu, die):
     value = utilisation_pct(block, dbu)
     low, high = TILE_UTILISATION_PCT
     record("utilisation", low <= value <= high,
-           f"{value:.1f}% at placement, band {low} to {high}% for 56% after routing")
+           f"{value:.1f}% of the core, band {low} to {high}% for 56% after routing")
 
     # outline
     width = die[2] - die[0]

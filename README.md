@@ -11,48 +11,52 @@ and a March C- memory BIST. Every load returns 8 cycles after it is presented.
 
 ![lsu_tile after detailed routing](doc/figures/lsu_tile_routed.png)
 
-The picture is the routed tile (run T3), drawn by the flow's final report and scaled
+The picture is the routed tile of run T6, drawn by the flow's final report and scaled
 with ImageMagick. West is left: requests come in on the west edge, and the bank side
-is on the east edge. The placed top is in `doc/figures/tourmalet_lsu_placed.png`
-(run P5), with the eight tiles stacked on the west, the top-logic column in the
-middle and the sixteen macros on the east edge.
+is on the east edge. The placed top of an earlier run is in
+`doc/figures/tourmalet_lsu_placed.png` (run P5), with the eight tiles stacked on the
+west, the top-logic column in the middle and the sixteen macros on the east edge.
 
-**State: not signed off.** The tile is routed and has had a whole sign-off run with
-every check but one passing; its scan chains are not stitched yet, which fails
-`structure`. The top is placed with setup repair at -5.1 ps. Its clock tree,
-routing, GDS and sign-off run are open.
+**State: not signed off.** `lsu_tile` gives `SIGNOFF PASS` (run T6 with its
+threshold-voltage ECO, commit a9d21ba plus the ECO stage). `tourmalet_lsu` is placed
+and its clock tree is built, but it is not routed yet, so it has no GDS and no
+sign-off run, and the hierarchy figures (flat timing, skew, IR drop from the bumps)
+are measured on the tile alone. RTL freeze is not declared, since the top's results
+may still call for an RTL change.
 
 ## Targets and results
 
-Figures come from the runs named, at the commits the run table gives
-(`runs/runs.rst`). Sign-off figures are from `signoff run signoff/lsu_tile.toml` on the
-routed tile (record `runs/tile_signoff.rst`). Top figures are from the flow's
-placement report, with parasitics estimated, and are estimates.
+Tile figures are from `signoff run signoff/lsu_tile.toml` on run T6 after its ECO
+(`runs/tile_scan.rst`; `runs/signoff.csv` holds that run's figures). Top figures are
+from the flow's reports with parasitics estimated (`runs/top_clock.rst`), and are
+estimates. The run table is `runs/runs.rst`.
 
 | target | specification | measured | source | state |
 |---|---|---|---|---|
 | throughput | 8 loads and 8 stores per cycle | 8.0 and 8.0 | bench, `+test=virus` | met |
 | load latency | at most 9 cycles, equal for every load | 8 in every run | bench | met |
 | bench on RTL | all runs pass | 12 of 12 | bench | met |
-| gate simulation, tile | every run on both netlists, four starts | 24 of 24 items | tile sign-off | met |
-| coverage, tile | 90% of lines and branches | pass | tile sign-off | met |
-| mutants, tile | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 | tile sign-off | met |
+| tile sign-off | `SIGNOFF PASS` | PASS, 26 checks | T6 | met |
+| tile setup and hold, SS and FF, both modes | 0 ps | setup +9.6 ps, hold +3.0 ps | T6 sign-off | met |
+| gate simulation, tile | every run on both netlists, four starts | 24 of 24 items | T6 sign-off | met |
+| coverage, tile | 90% of lines and branches | pass | T6 sign-off | met |
+| mutants, tile | 26 of 30, 14 of 20 control | 29 of 30 (96.7%), four survivors named by sign-off | T6 sign-off | met |
 | mutants, top | 26 of 30, 14 of 20 control | 30 of 30, 17 of 20 | `--only mutants` | met |
-| tile setup and hold, SS and FF, both modes | 0 ps | setup +1.6 ps, hold +1.1 ps | tile sign-off | met |
-| top setup at SS after placement | within 59 ps (5%) | -5.1 ps, TNS -0.016 ns | run P5 | met at placement |
-| top timing after routing, flat timing | 0 ps | not measured | | open |
-| tile clocks (latency, slew, port skew) | sign-off's bars | pass | tile sign-off | met |
-| clock skew across the hierarchy | 100 ps | not measured | | open |
-| SLVT share | at most 25% per level | tile 0.4%, top 0.4% | placement reports | met so far |
-| static IR drop inside the tile | 0.5% at measured power | pass | tile sign-off | met |
-| static IR drop, whole block at 1.25 x power | 3% per rail | not measured | | open |
-| tile DRC and LVS | no error beyond a stock block's | pass | tile sign-off | met |
-| tile utilisation | 56% | 53.9% routed | tile sign-off | open |
+| static IR drop inside the tile | 0.5% at measured power | pass (2.4 mV VDD, 2.3 mV VSS) | T6 sign-off | met |
+| tile power, power-virus run | | 10.69 mW | T6 sign-off | measured |
+| tile DRC and LVS | no error beyond a stock block's | pass | T6 sign-off | met |
+| tile utilisation | 56% | 55.8% routed | floorplan check on T6 | met |
+| scan chains | every register but the reset synchronisers on a chain | tile 4 chains of 1,552 and 1,553; top chains 32 to 39 stitched | floorplan check | met at the tile |
+| scan shift simulation | every chain of each final netlist | tile passes; top has no final netlist | `scripts/scan_shift.py` | open at the top |
+| four-state reset simulation | no control output unknown after reset | RTL of both levels and the tile's final netlist pass | `scripts/reset_four_state.py` | open at the top's final netlist |
+| SLVT share | at most 25% per level | tile 2.85% final, top 1.0% placed | `scripts/slvt_share.py`, placement report | met at the tile |
 | channels between tiles | at most 10 um | 4.32 um | floorplan | met |
-| tile cells | about 24,000 | about 24,300 without buffers (25,821 with) | first synthesis | met |
-| top cells | 34,000 locked | about 38,600 | first synthesis | see below |
-| scan chains | every register but the synchronisers on a chain | flops swapped, chains not stitched | | open |
-| BIST on the final netlist | passes | tile gate simulation only; top not routed | | open |
+| top setup at SS | 0 ps after extraction | -54.8 ps after placement; repair after the tree at -44.8 ps when recorded | P9 | open |
+| flat timing and clock skew across the hierarchy | 0 ps; 100 ps | tile alone: setup +9.6 ps, hold +3.0 ps, spread 42.9 ps | `scripts/flat_timing.tcl` | open at the top |
+| static IR drop at 1.25 x power, whole block | 3% per rail | tile alone 0.43% VDD, 0.41% VSS | `scripts/ir_hierarchy.py` | open at the top |
+| BIST on the final netlist | passes | tile gate simulation only | | open |
+| tile cells | about 24,000 | 25,821 at synthesis (about 24,300 without buffers) | synthesis | met |
+| top cells | 34,000 locked | about 38,600 | synthesis | see below |
 
 The top's own logic counts about 38,600 cells at synthesis, over the locked figure of
 34,000, which the locked limits call twice the planned 17,000. The drain queues (64
@@ -60,22 +64,25 @@ entries of 89 bits), their multiplexers and the bank registers make up most of i
 Sign-off's size bar is 1.5 times the locked figure, so the size check passes, but
 the plan's estimate was low; the specification records the recount.
 
+The per-rail IR maps of the tile from run T6 are in `doc/figures/ir/`, written by
+`scripts/ir_maps.py` from that sign-off run's `ir` output. They are the maps from
+before any hot-spot work; the top's maps need a routed top.
+
 ## Open items
 
 Each stands in `signoff/pending` with its figure:
 
-- The scan chains are not stitched, so the tile's `structure` check fails on its
-  scan ports, and the scan shift simulation does not exist yet.
-- The top has no clock tree, routing, GDS or sign-off run yet, and its views of the
-  tile come from the tile's clock-tree database, not the routed one.
-- Clock skew and flat timing across the hierarchy, the whole block's IR drop at 1.25
-  times power-virus power, and the four-state reset simulation are not measured.
-- The routed tile sits at 53.9% utilisation against 56%.
-- Three top mutants and four tile mutants survive. Each changes behaviour that the
-  interface leaves free (read data of an APB write, `ctl_mis_iter` while
-  `ctl_mis_valid` is low, a reset with `test_mode` high) or that no legal stimulus
-  reaches. One tile survivor (the stamp counter) passes under sign-off's build but
-  fails under a hand-applied copy; the difference is not explained yet.
+- The top is not routed. Its repair after the clock tree was still running when this
+  state was recorded, on the clock-gate enables of the drain queues and the commit
+  and squash broadcasts to the tiles at both ends of the column.
+- With no routed top, the top's sign-off run, flat timing and skew across the
+  hierarchy, the IR drop from the bumps, the scan shift and four-state simulations of
+  the top's final netlist and BIST on it have not run.
+- RTL freeze is not declared, and coverage is therefore not in CI yet.
+- Three top mutants and four tile mutants survived the last mutant runs that were
+  read in full. Each changes behaviour that the interface leaves free (read data of
+  an APB write, `ctl_mis_iter` while `ctl_mis_valid` is low, a reset with `test_mode`
+  high) or that no legal stimulus reaches.
 
 ## Using the repository
 
@@ -96,11 +103,15 @@ scan targets. Other targets:
 |---|---|
 | `make bench` | the bench on the RTL through `signoff` |
 | `make model` | the two Murphi ordering models (outside CI) |
-| `make tile-place`, `make top-place` | synthesis, floorplan and placement with setup repair |
-| `make tile-views` | the tile's LEF and slow, fast and typical Liberty views |
+| `make tile-place`, `make top-place` | synthesis, floorplan, scan and placement with setup repair |
+| `make tile-route`, `make top-route` | clock tree, routing, the tile's threshold ECO and GDS |
+| `make views` | LEF and slow, fast and typical Liberty views of both levels |
+| `make` | the hand-off views of both levels in `build/handoff/` |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the project's own checks |
 | `python3 model/lsu_model.py --selftest` | the reference model's self-test |
 
-`build/` holds every result and is never committed.
+`build/` holds every result and is never committed. Each stage reruns when the
+content of its inputs changes (`flow/stamp.py`), not their dates.
 
 ## Documents
 
