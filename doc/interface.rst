@@ -169,7 +169,9 @@ Ports
      - in, out
      - 40 each
      - clk, pclk
-     - Scan chains, mapped in Tourmalet-LSU integration notes
+     - Scan chains, mapped in Tourmalet-LSU integration notes. Outside
+       ``shift``, ``scan_out`` follows the last register of its chain and has no
+       meaning
 
 The interface has no backpressure. Every request is taken in the cycle it is
 presented, unless its tile is disabled, BIST is running or the logic behind

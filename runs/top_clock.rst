@@ -92,6 +92,12 @@ registers that feed them. At the time of this record the repair had reached -44.
 on ``col_rd_data[390]``; the rest of the run (hold repair, global and detailed routing,
 GDS) had not finished, and no figure of it is recorded here.
 
+P9 was placed on the views of tile T5 and its tree was balanced to the views of T6
+(mean insertion 265.5 ps at SS, 3 ps more than T5's). Its stages were started one at
+a time, not by one ``make top-route`` from a clean checkout, and the content stamps of
+the top's synthesis, floorplan and placement were written again by hand where only a
+hook of a later stage or the SDC's post-tree block had changed.
+
 .. list-table::
    :header-rows: 1
 

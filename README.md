@@ -110,7 +110,8 @@ scan targets. Other targets:
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the project's own checks |
 | `python3 model/lsu_model.py --selftest` | the reference model's self-test |
 
-`build/` holds every result and is never committed. Each stage reruns when the
+`make signoff` has not yet been run end to end; this state's runs were started stage
+by stage, as `runs/` records. `build/` holds every result and is never committed. Each stage reruns when the
 content of its inputs changes (`flow/stamp.py`), not their dates.
 
 ## Documents
