@@ -189,11 +189,11 @@ that decided something.
    * - P9
      - 3724150
      - tourmalet_lsu
-     - placement with setup repair, clock tree
-     - -54.8 (placement)
-     - -0.714
-     - not repaired before the tree
+     - clock tree and repair; global route stopped (DRT-0073)
+     - -54.8 placed, -29.0 after the tree
+     - -0.714 placed, -0.029 after the tree
+     - +10.0 after the tree (2,434 buffers)
      - not run
      - not run
-     - 6,623
+     - 6,623 placed
      - ``top_clock.rst``

@@ -88,9 +88,22 @@ The second tree balanced every band within 14 ps of its tile (for example band 0
 tile 608 ps, registers 599 ps) with 29 delay buffers. Its setup repair started at
 -157 ps on a drain queue's clock-gate enable (624 endpoints): the gates sit near the
 top of their branch, so their enables see a clock up to 100 ps earlier than the
-registers that feed them. At the time of this record the repair had reached -44.8 ps
-on ``col_rd_data[390]``; the rest of the run (hold repair, global and detailed routing,
-GDS) had not finished, and no figure of it is recorded here.
+registers that feed them. The repair ended at -29.0 ps on one endpoint
+(``col_rd_data[390]``, TNS -0.029 ns), and hold repair then cleared 4,586 endpoints
+with 2,434 buffers::
+
+        final |       7 |     481 |       75 |      2 |    29 |    +0.0% |  -29.029 |   -46517.2 |      -29.0 |      1 | col_rd_data[390]
+        final |       0 |    2434 |            0 |    +0.2% |  10.002 |   0.000 | u_drain_switch.g_queue[3].u_queue.g_entry[3].word_q[32]$_DFF_P_/SI
+
+Global routing then stopped at once::
+
+    [ERROR DRT-0073] No access point for g_col\[1\].u_tile/cfg_enable (lsu_tile).
+    (the same for tiles 2 to 7)
+
+The pin is an M4 rectangle on the tile's east edge at 12.78 um (0.192 x 0.024 um).
+Tile 0 routes it, so the cause lies in what the top puts beside the pin at the other
+rows' offsets; it was not found in this session, and the top has no routed database,
+GDS or sign-off run yet.
 
 P9 was placed on the views of tile T5 and its tree was balanced to the views of T6
 (mean insertion 265.5 ps at SS, 3 ps more than T5's). Its stages were started one at

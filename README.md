@@ -19,7 +19,8 @@ west, the top-logic column in the middle and the sixteen macros on the east edge
 
 **State: not signed off.** `lsu_tile` gives `SIGNOFF PASS` (run T6 with its
 threshold-voltage ECO, commit a9d21ba plus the ECO stage). `tourmalet_lsu` is placed
-and its clock tree is built, but it is not routed yet, so it has no GDS and no
+and its clock tree is built and repaired (setup -29.0 ps on one endpoint, hold met),
+but global routing stops on the access to one tile pin, so the top has no GDS and no
 sign-off run, and the hierarchy figures (flat timing, skew, IR drop from the bumps)
 are measured on the tile alone. RTL freeze is not declared, since the top's results
 may still call for an RTL change.
@@ -51,7 +52,7 @@ estimates. The run table is `runs/runs.rst`.
 | four-state reset simulation | no control output unknown after reset | RTL of both levels and the tile's final netlist pass | `scripts/reset_four_state.py` | open at the top's final netlist |
 | SLVT share | at most 25% per level | tile 2.85% final, top 1.0% placed | `scripts/slvt_share.py`, placement report | met at the tile |
 | channels between tiles | at most 10 um | 4.32 um | floorplan | met |
-| top setup at SS | 0 ps after extraction | -54.8 ps after placement; repair after the tree at -44.8 ps when recorded | P9 | open |
+| top setup at SS | 0 ps after extraction | -54.8 ps placed; -29.0 ps on one endpoint after the tree | P9 | open |
 | flat timing and clock skew across the hierarchy | 0 ps; 100 ps | tile alone: setup +9.6 ps, hold +3.0 ps, spread 42.9 ps | `scripts/flat_timing.tcl` | open at the top |
 | static IR drop at 1.25 x power, whole block | 3% per rail | tile alone 0.43% VDD, 0.41% VSS | `scripts/ir_hierarchy.py` | open at the top |
 | BIST on the final netlist | passes | tile gate simulation only | | open |
@@ -72,9 +73,10 @@ before any hot-spot work; the top's maps need a routed top.
 
 Each stands in `signoff/pending` with its figure:
 
-- The top is not routed. Its repair after the clock tree was still running when this
-  state was recorded, on the clock-gate enables of the drain queues and the commit
-  and squash broadcasts to the tiles at both ends of the column.
+- The top is not routed. Global routing stops with DRT-0073 (no access point) on
+  `cfg_enable` of tiles 1 to 7. After the tree, setup misses by 29.0 ps on one
+  endpoint; the repair worked mainly on the clock-gate enables of the drain queues
+  and the commit and squash broadcasts to the tiles at both ends of the column.
 - With no routed top, the top's sign-off run, flat timing and skew across the
   hierarchy, the IR drop from the bumps, the scan shift and four-state simulations of
   the top's final netlist and BIST on it have not run.
