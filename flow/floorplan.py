@@ -23,6 +23,7 @@ TOP_LOGIC_MIN_WIDTH_UM = 40.0
 ROW_UM = 0.27
 SITE_UM = 0.054
 M4_PITCH_UM = 0.048
+TILE_PITCH_GRID_UM = 2.16
 M4_OFFSET_UM = 0.012
 M5_PITCH_UM = 0.048
 M5_OFFSET_UM = 0.012
@@ -269,7 +270,13 @@ def top_floorplan(db, block, directory):
     channel = snap_up(channel, ROW_UM)
     if channel > CHANNEL_MAX_UM:
         fail(f"channel of {channel:.2f} um exceeds {CHANNEL_MAX_UM} um")
-    pitch = snap_up(tile_height + channel, ROW_UM)
+    # Rows (0.27 um) and M4 tracks (0.048 um) repeat together every 2.16 um. A pitch on
+    # that grid puts every tile's pins on the top's M4 tracks, as tile 0's are; the
+    # first routed trial, at 82.89 um, left tiles 1 to 7 without pin access (DRT-0073).
+    pitch = snap_up(tile_height + channel, TILE_PITCH_GRID_UM)
+    channel = pitch - tile_height
+    if channel > CHANNEL_MAX_UM:
+        fail(f"channel of {channel:.2f} um exceeds {CHANNEL_MAX_UM} um")
 
     # top-logic column from the top's own cell area
     area, cells = standard_cell_area_um2(block, dbu)

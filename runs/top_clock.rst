@@ -100,10 +100,13 @@ Global routing then stopped at once::
     [ERROR DRT-0073] No access point for g_col\[1\].u_tile/cfg_enable (lsu_tile).
     (the same for tiles 2 to 7)
 
-The pin is an M4 rectangle on the tile's east edge at 12.78 um (0.192 x 0.024 um).
-Tile 0 routes it, so the cause lies in what the top puts beside the pin at the other
-rows' offsets; it was not found in this session, and the top has no routed database,
-GDS or sign-off run yet.
+The pin is an M4 rectangle on the tile's east edge, 0.024 um high, and it lies on
+the top's M4 tracks in tile 0 only. The smaller tile of this session gave a tile pitch
+of 82.89 um, which is a multiple of the row height but not of the 0.048 um M4 pitch,
+so every other tile's pins sat off the tracks. ``flow/floorplan.py`` now snaps the
+pitch to 2.16 um, where rows and M4 tracks repeat together (84.24 um, channels of
+5.67 um, die 171.13 x 672.57 um). That floorplan has not been placed or routed yet,
+and the top has no routed database, GDS or sign-off run.
 
 P9 was placed on the views of tile T5 and its tree was balanced to the views of T6
 (mean insertion 265.5 ps at SS, 3 ps more than T5's). Its stages were started one at

@@ -51,7 +51,7 @@ estimates. The run table is `runs/runs.rst`.
 | scan shift simulation | every chain of each final netlist | tile passes; top has no final netlist | `scripts/scan_shift.py` | open at the top |
 | four-state reset simulation | no control output unknown after reset | RTL of both levels and the tile's final netlist pass | `scripts/reset_four_state.py` | open at the top's final netlist |
 | SLVT share | at most 25% per level | tile 2.85% final, top 1.0% placed | `scripts/slvt_share.py`, placement report | met at the tile |
-| channels between tiles | at most 10 um | 4.32 um | floorplan | met |
+| channels between tiles | at most 10 um | 5.67 um in the floorplan for the next top run (4.32 um in P9) | floorplan | met |
 | top setup at SS | 0 ps after extraction | -54.8 ps placed; -29.0 ps on one endpoint after the tree | P9 | open |
 | flat timing and clock skew across the hierarchy | 0 ps; 100 ps | tile alone: setup +9.6 ps, hold +3.0 ps, spread 42.9 ps | `scripts/flat_timing.tcl` | open at the top |
 | static IR drop at 1.25 x power, whole block | 3% per rail | tile alone 0.43% VDD, 0.41% VSS | `scripts/ir_hierarchy.py` | open at the top |
@@ -73,8 +73,9 @@ before any hot-spot work; the top's maps need a routed top.
 
 Each stands in `signoff/pending` with its figure:
 
-- The top is not routed. Global routing stops with DRT-0073 (no access point) on
-  `cfg_enable` of tiles 1 to 7. After the tree, setup misses by 29.0 ps on one
+- The top is not routed. Global routing stopped with DRT-0073 (no access point) on
+  `cfg_enable` of tiles 1 to 7, whose pins sat off the top's M4 tracks; the floorplan
+  now puts the tiles on a 2.16 um grid, which has not been run through the flow yet. After the tree, setup misses by 29.0 ps on one
   endpoint; the repair worked mainly on the clock-gate enables of the drain queues
   and the commit and squash broadcasts to the tiles at both ends of the column.
 - With no routed top, the top's sign-off run, flat timing and skew across the
