@@ -14,10 +14,10 @@ include flow/flow.mk
 # Continuous integration
 ci: check place early floorplan-check
 
-# Run the bench and mutants at both levels
+# Run the bench, its coverage and the mutants at both levels
 check:
-	$(SIGNOFF) run signoff/lsu_tile.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/ci/lsu_tile
-	$(SIGNOFF) run signoff/tourmalet_lsu.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/ci/tourmalet_lsu
+	$(SIGNOFF) run signoff/lsu_tile.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/ci/lsu_tile
+	$(SIGNOFF) run signoff/tourmalet_lsu.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/ci/tourmalet_lsu
 
 bench:
 	$(SIGNOFF) run signoff/tourmalet_lsu.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/ci/bench

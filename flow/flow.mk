@@ -40,13 +40,14 @@ $(TILE)/route.stamp: stamps
 $(TILE)/views.stamp: stamps
 	@$(STAMP) $@ $(LSU_ROOT)/flow/write_views.tcl
 $(TOP)/synth.stamp: stamps
-	@$(STAMP) $@ $(TOP_RTL) $(SYNTH_INPUTS) $(LSU_ROOT)/flow/tourmalet_lsu/config.mk
+	@$(STAMP) $@ $(TOP_RTL) $(SYNTH_INPUTS) $(LSU_ROOT)/flow/tourmalet_lsu/synth.mk
 $(TOP)/floorplan.stamp: stamps $(TILE)/lsu_tile.lef
 	@$(STAMP) $@ $(FLOORPLAN_INPUTS) $(LSU_ROOT)/flow/tourmalet_lsu/pdn.tcl $(LSU_ROOT)/constraints/tourmalet_lsu.sdc $(TILE)/lsu_tile.lef
 $(TOP)/place.stamp: stamps
 	@$(STAMP) $@ $(LSU_ROOT)/flow/report_place.tcl $(LSU_ROOT)/flow/scan_stitch.tcl $(LSU_ROOT)/flow/scan_repeaters.tcl $(LSU_ROOT)/flow/tourmalet_lsu/place_repair.tcl $(LSU_ROOT)/flow/tourmalet_lsu/config.mk
 $(TOP)/route.stamp: stamps $(TILE)/lsu_tile.lef
 	@$(STAMP) $@ $(LSU_ROOT)/flow/top_clock.tcl $(LSU_ROOT)/flow/top_clock_post.tcl $(LSU_ROOT)/flow/post_cts.tcl \
+	  $(LSU_ROOT)/flow/tourmalet_lsu/route.mk $(LSU_ROOT)/flow/vt_eco.tcl \
 	  $(LSU_ROOT)/flow/tourmalet_lsu/final_report.tcl $(TILE)/lsu_tile_slow.lib $(TILE)/lsu_tile_fast.lib $(TILE)/lsu_tile_slow.latency \
 	  $(TILE)/$(call RESULTS,lsu_tile)/6_final.gds
 
@@ -139,13 +140,14 @@ $(TOP)/placed.odb: $(TOP)/floorplan.odb $(TOP)/place.stamp
 	cp $(TOP)/$(call RESULTS,tourmalet_lsu)/3_6_place_repair_timing.odb $(TOP)/$(call RESULTS,tourmalet_lsu)/3_place.odb
 	cp $(TOP)/$(call RESULTS,tourmalet_lsu)/3_6_place_repair_timing.odb $@
 
-# Top clock trunk and tree, routing, final report and GDS
+# Top clock trunk and tree, routing, final report, threshold-voltage ECO and GDS
 # The tree balances the top's registers against the routed tile's views, which the
 # route stamp follows.
 $(TOP)/routed.odb: $(TOP)/placed.odb $(TOP)/route.stamp
 	$(TOP_ORFS) do-cts
 	$(TOP_ORFS) do-route
 	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) RUN_SCRIPT=$(LSU_ROOT)/flow/vt_eco.tcl run
 	$(TOP_ORFS) do-gds
 	cp $(TOP)/$(call RESULTS,tourmalet_lsu)/6_final.odb $@
 

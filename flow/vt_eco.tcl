@@ -3,7 +3,8 @@
 # Swaps the cells of the setup paths within 15 ps of a miss at SS to their SLVT
 # twins. A twin has the same footprint and pins, so the routing stays as it is and only
 # the GDS is written again. The parasitics are the final report's extraction, which
-# read 9 ps better than sign-off's on the second stitched tile, hence the margin.
+# read 9 ps better than sign-off's on the second stitched tile, hence the default margin;
+# VT_ECO_MARGIN (ps) sets another.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set ::clock_tree_built 1
@@ -12,6 +13,9 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 set margin 15.0
+if {[info exists ::env(VT_ECO_MARGIN)]} {
+  set margin $::env(VT_ECO_MARGIN)
+}
 set block [ord::get_db_block]
 set db [ord::get_db]
 

@@ -32,13 +32,9 @@ export GDS_ALLOW_EMPTY = fake.*
 export ADDITIONAL_GDS = $(TILE_VIEWS)/orfs/results/asap7/lsu_tile/base/6_final.gds
 
 # Synthesis
-export SYNTH_HDL_FRONTEND = slang
-export SYNTH_SCRIPT = $(LSU_ROOT)/flow/synth.tcl
-export SYNTH_HIERARCHICAL = 0
-export SYNTH_ARGS = -noabc
-export ADDER_MAP_FILE =
-export ABC_CLOCK_PERIOD_IN_PS = 1176
-export SYNTH_DONT_USE = *_ASAP7_75t_SL
+# Synthesis settings stand in their own file, which alone of the settings files the
+# synthesis stamp follows, so that a change to a later stage reruns that stage only.
+include $(LSU_ROOT)/flow/tourmalet_lsu/synth.mk
 
 # Floorplan
 # Outline, tiles, macros and pins come from the floorplan generator.
@@ -60,16 +56,6 @@ export POST_RESIZE_TCL = $(LSU_ROOT)/flow/scan_repeaters.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(LSU_ROOT)/flow/tourmalet_lsu/place_repair.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(LSU_ROOT)/flow/report_place.tcl
 
-# Clock tree and repair
-# Port budgets follow the built tree, so the SDC is read again after it.
-# The trunk is built ahead of the tree builder, and the bands are balanced against the
-# tile's insertion delay after it.
-export PRE_CTS_TCL = $(LSU_ROOT)/flow/top_clock.tcl
-export LSU_TILE_LATENCY = $(TILE_VIEWS)/lsu_tile_slow.latency
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(LSU_ROOT)/flow/top_clock_post.tcl
-export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
-
-# Final report
-export PRE_FINAL_REPORT_TCL = $(LSU_ROOT)/flow/tourmalet_lsu/final_report.tcl
+# Clock tree, routing and final report
+# Their settings stand in their own file, which the route stamp follows.
+include $(LSU_ROOT)/flow/tourmalet_lsu/route.mk

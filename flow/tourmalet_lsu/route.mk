@@ -1,0 +1,15 @@
+# tourmalet_lsu clock tree, routing and final report settings (included by config.mk)
+
+# Clock tree and repair
+# Port budgets follow the built tree, so the SDC is read again after it.
+# The trunk is built ahead of the tree builder, and the bands are balanced against the
+# tile's insertion delay after it.
+export PRE_CTS_TCL = $(LSU_ROOT)/flow/top_clock.tcl
+export LSU_TILE_LATENCY = $(TILE_VIEWS)/lsu_tile_slow.latency
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LSU_ROOT)/flow/top_clock_post.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(LSU_ROOT)/flow/tourmalet_lsu/final_report.tcl
