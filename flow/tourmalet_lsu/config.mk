@@ -49,7 +49,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Placement
-# Chains are stitched by location once the flops are placed.
+# Pass-through column ports stay unbuffered; chains are stitched by location once the
+# flops are placed.
+export PRE_GLOBAL_PLACE_TCL = $(LSU_ROOT)/flow/tourmalet_lsu/port_nets.tcl
 export POST_GLOBAL_PLACE_TCL = $(LSU_ROOT)/flow/scan_stitch.tcl
 export PLACE_DENSITY = 0.55
 export POST_RESIZE_TCL = $(LSU_ROOT)/flow/scan_repeaters.tcl
