@@ -96,7 +96,14 @@ foreach tile $tiles tap $tap_nets {
 }
 
 # Hand each register and clock gate to the band of its row
+# A clock gate with a few registers drives them itself. The tree builder would give it
+# a subtree of two buffer levels and then clock the gate about 190 ps ahead of its
+# registers, which its enable, launched by those registers, cannot afford (run P10:
+# -45 ps on the drain queues' head gates). Such gates come off the clock here and are
+# joined after the tree, one gate delay ahead of the registers around them.
 set ::top_clock_sram_pins {}
+set ::top_clock_gate_pins {}
+set small_gate_sinks 16
 set band_count [lrepeat 8 0]
 foreach iterm $sinks {
   set inst [$iterm getInst]
@@ -106,6 +113,11 @@ foreach iterm $sinks {
   }
   if {[$master isBlock]} {
     lappend ::top_clock_sram_pins [list [$inst getName] [[$iterm getMTerm] getName]]
+    continue
+  }
+  if {[string match ICG* [$master getName]]
+      && [llength [[[$inst findITerm GCLK] getNet] getITerms]] <= $small_gate_sinks + 1} {
+    lappend ::top_clock_gate_pins [$inst getName]
     continue
   }
   set box [$inst getBBox]
@@ -141,10 +153,12 @@ foreach net $band_nets count $band_count {
 set pclk_net [[$block findBTerm pclk] getNet]
 lappend tree_nets [$pclk_net getName]
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]]
+      && [lsearch -exact $::top_clock_gate_pins [$inst getName]] < 0} {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets [join $tree_nets " "]]
 puts "top_clock: trunk of $depth levels to 8 taps, band sinks $band_count,\
-  [llength $::top_clock_sram_pins] register-file clock pins held, [llength $tree_nets] nets for the tree"
+  [llength $::top_clock_sram_pins] register-file clock pins held, [llength $::top_clock_gate_pins] small clock gates held,\
+  [llength $tree_nets] nets for the tree"

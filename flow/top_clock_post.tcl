@@ -3,7 +3,8 @@
 # Sourced once the tree builder has clocked the bands. Each band is delayed until its
 # registers' mean arrival meets the tile's registers (the tile's clock pin plus its
 # mean insertion delay from the tile's view), then the register files are joined to the
-# tree where it runs about 50 ps ahead of their bank registers.
+# tree where it runs about 50 ps ahead of their bank registers, and the small clock
+# gates one gate delay ahead of the registers around them.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -64,7 +65,9 @@ proc ::top_clock_mean {iterms} {
 proc ::top_clock_delay {iterm name} {
   set block [ord::get_db_block]
   set input [$iterm getNet]
-  set box [[$iterm getInst] getBBox]
+  # at the pin itself: a tile's outline starts 116 um from its clock pin, and a buffer
+  # at the tile's corner put 150 ps of wire on the clock of tile 4 in run P11
+  set box [$iterm getBBox]
   set inst [odb::dbInst_create $block $::top_clock_delay_master $name]
   $inst setLocation [$box xMin] [$box yMin]
   $inst setPlacementStatus PLACED
@@ -174,7 +177,7 @@ set net_points {}
 foreach net $tree_nets {
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
-      set box [[$iterm getInst] getBBox]
+      set box [$iterm getBBox]
       lappend net_points [list $net [::top_clock_arrival $iterm] [$box xMin] [$box yMin]]
       break
     }
@@ -261,11 +264,59 @@ dict for {inst_name pin_names} $macros {
 }
 estimate_parasitics -placement
 
+# Join the small clock gates one gate delay ahead of the registers around them
+# The target is the mean arrival of the tree's registers within 40 um of the gate, so
+# that its own registers are clocked with their neighbours and its enable sees the
+# latest clock that allows it.
+# ICGx1 drove its nine registers with a 94 ps slew in a trial; ICGx3 drives them.
+set gate_summary {}
+set gate_master [$db findMaster ICGx3_ASAP7_75t_R]
+foreach inst_name $::top_clock_gate_pins {
+  set gate [$block findInst $inst_name]
+  $gate swapMaster $gate_master
+  set box [$gate getBBox]
+  set x [$box xMin]
+  set y [$box yMin]
+  set near {}
+  foreach iterm $register_pins {
+    set pin_box [[$iterm getInst] getBBox]
+    if {abs([$pin_box xMin] - $x) + abs([$pin_box yMin] - $y) < 40 * $dbu} {
+      lappend near $iterm
+    }
+  }
+  if {![llength $near]} {
+    error "top_clock_post: no tree register within 40 um of $inst_name"
+  }
+  set target [::top_clock_mean $near]
+  set gate_leaves [::top_clock_leaves [[$gate findITerm GCLK] getNet]]
+  set gate_delay 45.0
+  set input [$gate findITerm CLK]
+  for {set round 0} {$round < 4} {incr round} {
+    set net [::top_clock_nearest $net_points [expr {$target - $gate_delay}] $x $y]
+    if {[$input getNet] != "NULL"} {
+      $input disconnect
+    }
+    $input connect $net
+    estimate_parasitics -placement
+    set arrival [::top_clock_mean $gate_leaves]
+    if {abs($arrival - $target) < 10.0} {
+      break
+    }
+    set gate_delay [expr {$arrival - [::top_clock_arrival $input]}]
+  }
+  lappend gate_summary "$inst_name: registers near [format %.0f $target] ps, gate [format %.0f [::top_clock_arrival $input]] ps, its registers [format %.0f $arrival] ps"
+}
+estimate_parasitics -placement
+
 # Report the result
+foreach line $gate_summary {
+  puts "top_clock_post: $line"
+}
 foreach line $summary {
   puts "top_clock_post: $line"
 }
-puts "top_clock_post: $inserted delay buffers, [llength $::top_clock_sram_pins] register-file clock pins joined"
+puts "top_clock_post: $inserted delay buffers, [llength $::top_clock_sram_pins] register-file clock pins joined,\
+  [llength $::top_clock_gate_pins] small clock gates joined"
 foreach entry $::top_clock_sram_pins {
   lassign $entry inst_name pin_name
   set iterm [[$block findInst $inst_name] findITerm $pin_name]

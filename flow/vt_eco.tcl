@@ -4,7 +4,7 @@
 # twins. A twin has the same footprint and pins, so the routing stays as it is and only
 # the GDS is written again. The parasitics are the final report's extraction, which
 # read 9 ps better than sign-off's on the second stitched tile, hence the default margin;
-# VT_ECO_MARGIN (ps) sets another.
+# VT_ECO_MARGIN (ps) sets another, and VT_ECO_ROUNDS the number of rounds of 50 paths.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set ::clock_tree_built 1
@@ -21,7 +21,11 @@ set db [ord::get_db]
 
 # Swap the cells of the worst paths, a few rounds
 set swapped 0
-for {set round 0} {$round < 6} {incr round} {
+set rounds 6
+if {[info exists ::env(VT_ECO_ROUNDS)]} {
+  set rounds $::env(VT_ECO_ROUNDS)
+}
+for {set round 0} {$round < $rounds} {incr round} {
   set paths [find_timing_paths -path_delay max -group_path_count 50 -slack_max $margin -sort_by_slack]
   if {![llength $paths]} {
     break

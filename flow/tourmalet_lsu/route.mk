@@ -11,5 +11,11 @@ export POST_CTS_TCL = $(LSU_ROOT)/flow/top_clock_post.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
+# Threshold-voltage ECO on the routed top
+# The top's paths behind the drain arbiter run about 25 cells deep, mostly LVT, and
+# many endpoints end near the limit: a wider window and more rounds than the tile's.
+export VT_ECO_MARGIN = 25
+export VT_ECO_ROUNDS = 12
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(LSU_ROOT)/flow/tourmalet_lsu/final_report.tcl

@@ -1,0 +1,89 @@
+Top routing runs
+================
+
+Runs P10 to P12 took the top from the 2.16 um tile pitch (commit b524daf) towards a
+routed database. Each started from the committed floorplan; figures are from the
+flow's logs, with parasitics estimated from the placement unless a line says
+otherwise.
+
+P10: column ports buffered into the channels
+--------------------------------------------
+
+P10 (b524daf, 8 threads) placed and repaired to -11.1 ps after placement (TNS
+-0.020 ns). Its tree and the repair after it ended at -45.5 ps on 60 endpoints (TNS
+-0.593 ns), mostly the drain queues' head clock gates, with 3,092 hold buffers::
+
+    final |      13 |     646 |      109 |      3 |    84 |    +0.0% |  -45.527 |   -47506.3 |     -592.8 |     60 | _65844_/ENA
+
+Global routing then stopped after its 30 extra iterations::
+
+    M2             1039175        410202           39.47%             9 /  0 / 61028
+    M3             1356102        811477           59.84%             0 / 12 / 86887
+    Total          5895989       2103880           35.68%            17 / 23 / 161066
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+Every region that the congestion report lists lies over a tile (capacity 0 on the
+tile's layers), and about half name a column port's net. The flow's port buffering had
+given each of the 1,552 column ports a buffer; the 2.16 um margin west of the tiles
+holds no rows, so the placer spread the buffers along the channels between tiles
+(x from 0 to 130 um), and every such net ran from its pin up a channel to the buffer
+and back to the tile's pin beside it.
+
+Fix: ``flow/tourmalet_lsu/port_nets.tcl`` (PRE_GLOBAL_PLACE_TCL) sets a west-edge
+port's net don't-touch when it joins one tile pin and nothing else, so that port
+buffering and repair leave it a straight wire across the margin. The tile's own port
+buffers drive and receive these nets. In a scratch session on the P10 floorplan the
+script kept 1,552 nets, and ``buffer_ports`` then buffered the other 113 ports only.
+
+P11: the same tree on unbuffered column ports
+---------------------------------------------
+
+P11 (commit 5e315b7's flow, 6 threads) placed with 1,552 column nets kept and 18 ports
+buffered, and setup repair after placement ended at +0.8 ps (the placement report
+reads -6.7 ps, TNS -0.014 ns). Its repair after the tree started at -147.6 ps on 397
+endpoints, all but a few of them the drain queues' head clock gates and the paths
+from the head registers. A timing report of the P10 tree showed why::
+
+                      607.4  607.4   clock network delay (propagated)
+                             ... head_stamp[1]$_DFFE_PP_/CLK   (launch)
+                      411.0 1587.0   clock network delay (propagated)
+                             ... _65844_/CLK                    (clock gate)
+
+The eight head gates (nine registers each) sit beside their registers, but the tree
+builder gave each a subtree of two buffer levels from BUFx24, and its latency balance
+then clocked the gate about 190 ps ahead of the registers that launch its enable.
+P11's log also showed the balance of band 4 going wrong::
+
+    top_clock_post: band 4: tile 832 ps, registers 682 ps
+
+``flow/top_clock_post.tcl`` placed each delay buffer at the lower-left corner of the
+instance whose pin it delays; for a tile's clock pin that is 116 um away from the pin,
+and each buffer added about 100 ps of wire. P11 was stopped in the repair after the
+tree (at -49.4 ps, iteration 340).
+
+Fixes, both in the clock scripts:
+
+- ``flow/top_clock.tcl`` holds clock gates with at most 16 registers off the tree, as it
+  holds the register files, and lists their outputs out of the tree builder's nets.
+  ``flow/top_clock_post.tcl`` makes each an ICGx3 (ICGx1 drove its nine registers with
+  a 94 ps slew in a trial) and joins its clock pin where the tree runs one gate delay
+  ahead of the mean arrival of the tree's registers within 40 um.
+- Delay buffers and the search for tree nets use the pin's own location.
+
+A trial of the gate change on the P10 placement (scratch session, no repair) moved the
+gates from 411 ps to 546 to 581 ps, with their registers 15 to 22 ps after the
+registers around them; the enables left the list of worst endpoints.
+
+P12: small clock gates off the tree
+-----------------------------------
+
+P12 started from P11's placement with both fixes (8 threads)::
+
+    top_clock_post: _65844_: registers near 613 ps, gate 582 ps, its registers 635 ps
+    top_clock_post: band 4: tile 655 ps, registers 637 ps
+    top_clock_post: 40 delay buffers, 32 register-file clock pins joined, 8 small clock gates joined
+
+Band 4, the largest (1,032 sinks), still comes about 20 ps after the others with its
+tile delayed to match. The repair after the tree started at -94.4 ps on 351 endpoints
+(TNS of the failing endpoints -9.2 ns, against -25.5 ns in P11), on the queues' count
+and read-pointer registers behind the drain arbiter.
