@@ -1,10 +1,10 @@
 # Top clock balance
 
-# Sourced once the tree builder has clocked the bands. Each band is delayed until its
-# registers' mean arrival meets the tile's registers (the tile's clock pin plus its
-# mean insertion delay from the tile's view), then the register files are joined to the
-# tree where it runs about 50 ps ahead of their bank registers, and the small clock
-# gates one gate delay ahead of the registers around them.
+# Sourced once the tree builder has clocked the bands. A band that is early is delayed
+# until its registers' mean arrival meets the tile's registers (the tile's clock pin
+# plus its mean insertion delay from the tile's view). Then the register files are
+# joined to the tree where it runs about 50 ps ahead of their bank registers, and the
+# small clock gates one gate delay ahead of the registers around them.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -100,9 +100,12 @@ for {set row 0} {$row < 8} {incr row} {
   }
   set leaves [::top_clock_leaves [[$band findITerm Y] getNet]]
 
-  # add delay to whichever side is early
+  # delay the band while it is early
   # One buffer first measures the step, then the rest of the gap goes in at once and a
-  # last buffer can follow.
+  # last buffer can follow. A tile is never delayed: the column ports' budgets count
+  # from the top registers' mean arrival and their nets take no hold buffers, so a
+  # tile clocked 40 ps late (band 4 in run P12) missed hold at its column inputs by
+  # 45 ps. A band later than its tile stays so, and its paths into the tile are repaired.
   set step_delay 0.0
   for {set round 0} {$round < 3} {incr round} {
     set target [expr {[::top_clock_arrival $tile_pin] + $tile_insertion}]
@@ -111,7 +114,7 @@ for {set row 0} {$row < 8} {incr row} {
     if {$round == 1} {
       set step_delay [expr {abs($first_gap - $gap)}]
     }
-    if {abs($gap) < 8.0 || ($round > 0 && $step_delay < 1.0)} {
+    if {$gap < 8.0 || ($round > 0 && $step_delay < 1.0)} {
       break
     }
     set count 1
@@ -119,11 +122,7 @@ for {set row 0} {$row < 8} {incr row} {
       set count [expr {max(1, int(round(abs($gap) / $step_delay)))}]
     }
     for {set index 0} {$index < $count} {incr index} {
-      if {$gap > 0} {
-        ::top_clock_delay [$band findITerm A] clk_band_${row}_delay_${round}_$index
-      } else {
-        ::top_clock_delay $tile_pin clk_tile_${row}_delay_${round}_$index
-      }
+      ::top_clock_delay [$band findITerm A] clk_band_${row}_delay_${round}_$index
       incr inserted
     }
     set first_gap $gap

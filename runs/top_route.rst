@@ -87,3 +87,17 @@ Band 4, the largest (1,032 sinks), still comes about 20 ps after the others with
 tile delayed to match. The repair after the tree started at -94.4 ps on 351 endpoints
 (TNS of the failing endpoints -9.2 ns, against -25.5 ns in P11), on the queues' count
 and read-pointer registers behind the drain arbiter.
+
+The repair after P12's tree met setup (+0.1 ps) and then inserted 6,345 hold buffers,
+but hold stayed at -44.9 ps (TNS -18.9 ns), on the column inputs of tile 4::
+
+    final |       4 |     335 |       87 |      0 |    37 |    +0.0% |    0.092 |   -46500.4 |        0.0 |      0 | u_drain_switch.dr_credit[0]$_SDFF_PN0_/D
+    final |       0 |    6345 |            0 |    +0.5% | -44.868 | -18875.207 | g_col[4].u_tile/col_ld_valid
+
+The column ports' budgets count from the top registers' mean arrival, and their nets
+are don't-touch since P11, so they take no hold buffers. The balance had delayed tile
+4's clock by 40 ps to meet band 4's late registers, and the tile's inputs then needed
+that much more hold than the port gives. ``flow/top_clock_post.tcl`` now never delays a
+tile: a band later than its tile stays so, and repair takes its paths into the tile.
+Run P13 starts from P11's placement with that rule. P12 goes on to routing as the first
+routed top, with these hold misses.
