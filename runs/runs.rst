@@ -197,3 +197,47 @@ that decided something.
      - not run
      - 6,623 placed
      - ``top_clock.rst``
+   * - P10
+     - b524daf
+     - tourmalet_lsu
+     - clock tree and repair; global route stopped (GRT-0116, 161,066 overflow)
+     - -11.1 placed, -45.5 after the tree
+     - -0.020 placed, -0.593 after the tree
+     - +10.0 after the tree (3,092 buffers)
+     - 161,066
+     - not run
+     - 6,524 placed
+     - ``top_route.rst``
+   * - P11
+     - 5e315b7
+     - tourmalet_lsu
+     - placement; stopped in repair after the tree
+     - +0.8 placed, -49.4 when stopped
+     - -0.014 placed
+     - not run
+     - not run
+     - not run
+     - 6,388 placed
+     - ``top_route.rst``
+   * - P12
+     - 5bb5c2f
+     - tourmalet_lsu
+     - global route; detailed route stopped (DRT-0255, register-file pins)
+     - +0.1 after the tree, +1.5 at global route
+     - 0 at global route
+     - -44.9 after the tree, -18.5 at global route
+     - 0
+     - not run
+     - not read
+     - ``top_route.rst``
+   * - P13
+     - 4071197
+     - tourmalet_lsu
+     - clock tree and repair; stopped in global route
+     - -0.8 after the tree
+     - -0.001 after the tree
+     - -31.7 after the tree (5,351 buffers)
+     - not run
+     - not run
+     - not read
+     - ``top_route.rst``

@@ -101,3 +101,47 @@ that much more hold than the port gives. ``flow/top_clock_post.tcl`` now never d
 tile: a band later than its tile stays so, and repair takes its paths into the tile.
 Run P13 starts from P11's placement with that rule. P12 goes on to routing as the first
 routed top, with these hold misses.
+
+P12 routing: the register files' pins
+-------------------------------------
+
+P12's global routing had no overflow (M2 to M7 at 4 to 38% use), and its repair at
+global route met setup (+1.5 ps) and left hold at -18.5 ps on tile 4's column inputs
+after 208 more hold buffers::
+
+    Total          5896100       1359708           23.06%             0 /  0 /  0
+    final |      23 |     731 |       61 |      9 |    46 |    +0.0% |    1.476 |   -46545.7 |        0.0 |      0 | ...g_queue[7].u_queue.count[1]$_SDFF_PN0_/D
+    final |       0 |     208 |            0 |    +0.0% | -18.452 | -4761.904 | g_col[4].u_tile/col_ld_valid
+
+Detailed routing stopped after 6 minutes (32 GB peak) with 70 DRT-0255 errors (no
+path), every one in a route box between x = 159.6 and 163.6 um, the 1 um halo west of
+the register files (placed at x = 160.596 um) and their pin edge. The pins that could
+not be reached are all register-file pins (rdata_out 20, wdata_in 20, wmask_in 12,
+wclk 6, raddr_in 3, rclk 2, waddr_in 2, ren_in 1). The register files have all their
+pins on the west edge on M4; the halo of 1 um (MACRO_PLACE_HALO) leaves no room to
+leave the pins, and the hold buffers on their inputs and the per-macro clock drivers
+(placed 3 um west of the macro) crowd the rows in front of them. The next run needs a
+wider west halo for the register files (about 5 um, with a placement blockage) and
+the clock drivers outside it. P12 has no routed database.
+
+P13: tiles never delayed
+------------------------
+
+P13 started from P11's placement with the rule that no tile is delayed (6 threads).
+Band 4 then came 10 ps after its tile (tile 619 ps, registers 629 ps), and the repair
+after the tree ended at -0.8 ps on one endpoint, but hold still missed on the column
+inputs after 5,351 hold buffers::
+
+    final |      10 |     621 |      147 |      3 |    53 |    +0.0% |   -0.804 |   -46501.2 |       -0.8 |      1 | ...g_queue[7].u_queue.head_valid$_SDFFE_PN0P_/D
+    final |       0 |    5351 |            0 |    +0.5% | -31.708 | -20053.826 | g_col[0].u_tile/col_ld_valid
+
+So the column hold misses are not only the delayed tile of P12: the column ports'
+minimum budget is 0 ps from the top's mean clock arrival (about 610 ps), and a tile's
+registers are clocked after the tile's clock pin plus its own insertion delay, with the
+5% late derate on the whole 615 ps path. At the tile alone the same derate acts on its
+265 ps only. The column nets are don't-touch since P11 (to keep their buffers out of
+the channels), so the top cannot pad them. The fix belongs in the tile: its column
+inputs need hold margin of their own (a negative minimum input delay in the tile's SDC
+of about the top's clock latency times the derate spread, so that the tile pads them
+behind its port buffers), which means a new tile run and new views. P13 was stopped in
+global routing, since its detailed routing would meet the register-file pins of P12.

@@ -18,19 +18,19 @@ is on the east edge. The placed top of an earlier run is in
 west, the top-logic column in the middle and the sixteen macros on the east edge.
 
 **State: not signed off.** `lsu_tile` gives `SIGNOFF PASS` (run T6 with its
-threshold-voltage ECO, commit a9d21ba plus the ECO stage). `tourmalet_lsu` is placed
-and its clock tree is built and repaired (setup -29.0 ps on one endpoint, hold met),
-but global routing stops on the access to one tile pin, so the top has no GDS and no
-sign-off run, and the hierarchy figures (flat timing, skew, IR drop from the bumps)
-are measured on the tile alone. RTL freeze is not declared, since the top's results
-may still call for an RTL change.
+threshold-voltage ECO, commit a9d21ba plus the ECO stage). `tourmalet_lsu` is not
+routed: its last clock tree (run P13, commit 4071197) meets setup within 0.8 ps but
+misses hold by 31.7 ps on the tiles' column inputs, and detailed routing (run P12,
+commit 5bb5c2f) stopped at the register files' west-edge pins. The top therefore has
+no GDS and no sign-off run, and the hierarchy figures (flat timing, skew, IR drop from
+the bumps) are measured on the tile alone. RTL freeze is not declared.
 
 ## Targets and results
 
 Tile figures are from `signoff run signoff/lsu_tile.toml` on run T6 after its ECO
 (`runs/tile_scan.rst`; `runs/signoff.csv` holds that run's figures). Top figures are
-from the flow's reports with parasitics estimated (`runs/top_clock.rst`), and are
-estimates. The run table is `runs/runs.rst`.
+from the flow's reports with parasitics estimated (`runs/top_clock.rst`,
+`runs/top_route.rst`), and are estimates. The run table is `runs/runs.rst`.
 
 | target | specification | measured | source | state |
 |---|---|---|---|---|
@@ -51,8 +51,9 @@ estimates. The run table is `runs/runs.rst`.
 | scan shift simulation | every chain of each final netlist | tile passes; top has no final netlist | `scripts/scan_shift.py` | open at the top |
 | four-state reset simulation | no control output unknown after reset | RTL of both levels and the tile's final netlist pass | `scripts/reset_four_state.py` | open at the top's final netlist |
 | SLVT share | at most 25% per level | tile 2.85% final, top 1.0% placed | `scripts/slvt_share.py`, placement report | met at the tile |
-| channels between tiles | at most 10 um | 5.67 um in the floorplan for the next top run (4.32 um in P9) | floorplan | met |
-| top setup at SS | 0 ps after extraction | -54.8 ps placed; -29.0 ps on one endpoint after the tree | P9 | open |
+| channels between tiles | at most 10 um | 5.67 um (P10 to P13) | floorplan | met |
+| top setup at SS | 0 ps after extraction | +0.8 ps placed (P11); -0.8 ps on one endpoint after the tree (P13) | P11, P13 | open |
+| top hold at FF | 0 ps after extraction | -31.7 ps after the tree, on the tiles' column inputs | P13 | open |
 | flat timing and clock skew across the hierarchy | 0 ps; 100 ps | tile alone: setup +9.6 ps, hold +3.0 ps, spread 42.9 ps | `scripts/flat_timing.tcl` | open at the top |
 | static IR drop at 1.25 x power, whole block | 3% per rail | tile alone 0.43% VDD, 0.41% VSS | `scripts/ir_hierarchy.py` | open at the top |
 | BIST on the final netlist | passes | tile gate simulation only | | open |
@@ -73,15 +74,22 @@ before any hot-spot work; the top's maps need a routed top.
 
 Each stands in `signoff/pending` with its figure:
 
-- The top is not routed. Global routing stopped with DRT-0073 (no access point) on
-  `cfg_enable` of tiles 1 to 7, whose pins sat off the top's M4 tracks; the floorplan
-  now puts the tiles on a 2.16 um grid, which has not been run through the flow yet. After the tree, setup misses by 29.0 ps on one
-  endpoint; the repair worked mainly on the clock-gate enables of the drain queues
-  and the commit and squash broadcasts to the tiles at both ends of the column.
+- The top is not routed (`runs/top_route.rst`). Detailed routing of run P12 stopped
+  with 70 DRT-0255 errors, all at the register files' pins on their west edge, where
+  the halo is 1 um and hold buffers and the macros' clock drivers crowd the rows; the
+  next run needs a wider west halo (about 5 um) with the drivers outside it.
+- Hold at the tiles' column inputs misses by 31.7 ps after the top's tree (P13). The
+  column ports' minimum budget counts from the top's mean clock arrival, and the 5%
+  derate acts on the whole 615 ps path to a tile's registers; the column nets are
+  don't-touch at the top (their buffers otherwise filled the channels, run P10), so the
+  tile must pad its column inputs itself: a negative minimum input delay on them in
+  the tile's SDC, then a new tile run and views.
 - With no routed top, the top's sign-off run, flat timing and skew across the
   hierarchy, the IR drop from the bumps, the scan shift and four-state simulations of
   the top's final netlist and BIST on it have not run.
-- RTL freeze is not declared, and coverage is therefore not in CI yet.
+- RTL freeze is not declared: the top's results may still call for an RTL change.
+  Coverage (90% of lines and branches) runs in CI through signoff's coverage check at
+  both levels.
 - Three top mutants and four tile mutants survived the last mutant runs that were
   read in full. Each changes behaviour that the interface leaves free (read data of
   an APB write, `ctl_mis_iter` while `ctl_mis_valid` is low, a reset with `test_mode`
@@ -98,7 +106,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the bench and mutants at both levels, places the tile, synthesises the top,
+It runs the bench, its coverage and the mutants at both levels, places the tile, synthesises the top,
 runs `signoff run --early` on both, and holds the placed tile to the floorplan and
 scan targets. Other targets:
 
