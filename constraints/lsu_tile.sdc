@@ -93,7 +93,12 @@ if {$sdc_mode eq "shift"} {
   set_output_delay {*}$outside -max 5000 $functional_outputs
 } else {
   # West edge, PE column
-  set_input_delay {*}$outside -min 0 $column_inputs
+  # The column nets pass the top unbuffered, and at the top the 5% derate acts on the
+  # whole clock path to the tile's registers (about 615 ps), not on the tile's 265 ps.
+  # The tile therefore pads its column inputs for 50 ps more hold than its own clock
+  # needs (run P13 missed hold by 31.7 ps at these pins).
+  set column_hold_margin 50
+  set_input_delay {*}$outside -min [expr {-$column_hold_margin}] $column_inputs
   set_input_delay {*}$outside -max 530 $column_inputs
   set_output_delay {*}$outside -min 0 $column_outputs
   set_output_delay {*}$outside -max 530 $column_outputs

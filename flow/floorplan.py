@@ -16,6 +16,10 @@ TOP_MARGIN_UM = 2.16
 CHANNEL_MIN_UM = 4.32
 CHANNEL_MAX_UM = 10.0
 MACRO_HALO_UM = 1.0
+# The register files have all their pins on the west edge on M4. A 1 um halo left the
+# router no way out of them (run P12), so the west side keeps 5 um free of rows, as
+# MACRO_ROWS_HALO_X in the top's settings does.
+MACRO_PIN_HALO_UM = 5.0
 TOP_LOGIC_UTILISATION = 0.45
 TOP_LOGIC_MIN_WIDTH_UM = 40.0
 
@@ -284,7 +288,7 @@ def top_floorplan(db, block, directory):
     logic_width = max(TOP_LOGIC_MIN_WIDTH_UM, area / TOP_LOGIC_UTILISATION / die_height)
     logic_width = snap_up(logic_width, SITE_UM)
     die_width = snap_up(2 * TOP_MARGIN_UM + tile_width + logic_width + macro_width
-                        + 2 * MACRO_HALO_UM, SITE_UM)
+                        + MACRO_HALO_UM + MACRO_PIN_HALO_UM, SITE_UM)
     die = (0.0, 0.0, die_width, die_height)
     core = (TOP_MARGIN_UM, TOP_MARGIN_UM, die_width - TOP_MARGIN_UM, die_height - TOP_MARGIN_UM)
 
@@ -344,7 +348,7 @@ def top_floorplan(db, block, directory):
     # APB, reset, scan and test on the south, under the top-logic column
     south = ordered_pins(buses, TOP_SOUTH, "south")
     logic_low = TOP_MARGIN_UM + tile_width + 2 * MACRO_HALO_UM
-    logic_high = macro_x - MACRO_HALO_UM
+    logic_high = macro_x - MACRO_PIN_HALO_UM
     xs = edge_positions(len(south), logic_low, logic_high, M5_PITCH_UM, M5_OFFSET_UM)
     for name, x in zip(reversed(south), xs):
         used.add(name)

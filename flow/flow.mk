@@ -42,7 +42,8 @@ $(TILE)/views.stamp: stamps
 $(TOP)/synth.stamp: stamps
 	@$(STAMP) $@ $(TOP_RTL) $(SYNTH_INPUTS) $(LSU_ROOT)/flow/tourmalet_lsu/synth.mk
 $(TOP)/floorplan.stamp: stamps $(TILE)/lsu_tile.lef
-	@$(STAMP) $@ $(FLOORPLAN_INPUTS) $(LSU_ROOT)/flow/tourmalet_lsu/pdn.tcl $(LSU_ROOT)/constraints/tourmalet_lsu.sdc $(TILE)/lsu_tile.lef
+	@$(STAMP) $@ $(FLOORPLAN_INPUTS) $(LSU_ROOT)/flow/tourmalet_lsu/pdn.tcl $(LSU_ROOT)/flow/tourmalet_lsu/config.mk \
+	  $(LSU_ROOT)/constraints/tourmalet_lsu.sdc $(TILE)/lsu_tile.lef
 $(TOP)/place.stamp: stamps
 	@$(STAMP) $@ $(LSU_ROOT)/flow/report_place.tcl $(LSU_ROOT)/flow/scan_stitch.tcl $(LSU_ROOT)/flow/scan_repeaters.tcl $(LSU_ROOT)/flow/tourmalet_lsu/place_repair.tcl $(LSU_ROOT)/flow/tourmalet_lsu/port_nets.tcl $(LSU_ROOT)/flow/tourmalet_lsu/config.mk
 $(TOP)/route.stamp: stamps $(TILE)/lsu_tile.lef

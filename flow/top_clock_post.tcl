@@ -229,11 +229,27 @@ dict for {inst_name pin_names} $macros {
   set bank_mean [::top_clock_mean $bank_leaves]
   set target [expr {$bank_mean - 50.0}]
 
-  # place the driver west of the clock pins
+  # place the driver at the end of the row west of the clock pins
+  # The register file's west halo has no rows, so the driver stands 1 um short of the
+  # row's end, clear of its end cap.
   set macro [$block findInst $inst_name]
   set pin_box [[$macro findITerm [lindex $pin_names 0]] getBBox]
-  set x [expr {[[$macro getBBox] xMin] - 3 * $dbu}]
-  set y [$pin_box yMin]
+  set pin_y [$pin_box yMin]
+  set x ""
+  set y ""
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] <= $pin_y && $pin_y < [$row_box yMax] && [$row_box xMax] <= [[$macro getBBox] xMin]} {
+      set end [expr {[$row_box xMax] - [$driver_master getWidth] - $dbu}]
+      if {$x eq "" || $end > $x} {
+        set x $end
+        set y [$row_box yMin]
+      }
+    }
+  }
+  if {$x eq ""} {
+    error "top_clock_post: no row west of $inst_name at its clock pins"
+  }
   set driver [odb::dbInst_create $block $driver_master clk_macro_$macro_index]
   $driver setLocation $x $y
   $driver setPlacementStatus PLACED

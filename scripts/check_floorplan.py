@@ -244,10 +244,12 @@ def check_chains(block):
                 break
             kind, inst, pin = found[0]
             name = inst.getName()
-            if name in on_chain:
-                problems.append(f"chain {index} meets chain {on_chain[name]} at {name}")
+            # a hardened block carries several chains, one per scan input
+            stage = f"{name}/{pin}" if kind == "block" else name
+            if stage in on_chain:
+                problems.append(f"chain {index} meets chain {on_chain[stage]} at {stage}")
                 break
-            on_chain[name] = index
+            on_chain[stage] = index
             if kind == "block":
                 # a hardened block's chain counts as one stage
                 net = inst.findITerm(pin.replace("scan_in", "scan_out")).getNet()
@@ -398,6 +400,33 @@ def check_top(block, dbu, die):
     record("pin_sides", not wrong, f"{len(wrong)} misplaced" + (f", first {wrong[0]}" if wrong else ""))
 
 
+def check_macro_halo(block, dbu, settings):
+    # The register files' pins face west, so the settings' row halo there must hold no cell.
+    if "MACRO_ROWS_HALO_X" not in settings:
+        record("macro_halo", False, "MACRO_ROWS_HALO_X is not in the settings")
+        return
+    halo = float(settings["MACRO_ROWS_HALO_X"].split()[0])
+    keep_outs = []
+    cells = []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.getName() == "fakeregfile_128x64":
+            box = inst.getBBox()
+            keep_outs.append((box.xMin() - halo * dbu, box.yMin(), box.xMin(), box.yMax()))
+        elif not master.isBlock() and not master.isFiller():
+            cells.append(inst)
+    inside = []
+    for inst in cells:
+        box = inst.getBBox()
+        for x1, y1, x2, y2 in keep_outs:
+            if box.xMax() > x1 and box.xMin() < x2 and box.yMax() > y1 and box.yMin() < y2:
+                inside.append(inst.getName())
+                break
+    record("macro_halo", bool(keep_outs) and not inside,
+           f"{len(keep_outs)} register files, {len(inside)} cells within {halo:g} um of their west pins"
+           + (f", first {inside[0]}" if inside else ""))
+
+
 def main():
     if len(sys.argv) != 4:
         stop("usage: check_floorplan.py LEVEL PLACED_ODB CONFIG_MK")
@@ -435,6 +464,7 @@ def main():
         check_tile(block, dbu, die)
     else:
         check_top(block, dbu, die)
+        check_macro_halo(block, dbu, settings)
 
     failed = results.count(False)
     print(f"{results.count(True)} passed, {failed} failed", flush=True)

@@ -43,7 +43,9 @@ export FOOTPRINT_TCL = $(LSU_BUILD)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(LSU_ROOT)/flow/scan_swap.tcl
 export PDN_TCL = $(LSU_ROOT)/flow/tourmalet_lsu/pdn.tcl
 export MACRO_PLACE_HALO = 1 1
-export MACRO_ROWS_HALO_X = 1
+# The register files' pins are all on their west edge: 5 um without rows there lets
+# the router leave them (flow/floorplan.py widens the die by as much).
+export MACRO_ROWS_HALO_X = 5
 export MACRO_ROWS_HALO_Y = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
