@@ -204,6 +204,32 @@ proc ::top_clock_nearest {net_points target x y} {
   return $best
 }
 
+# Pick the tree net that sees the clock no later than a target, nearest to it
+# Each micron of wire to the point counts as 1 ps, as above. A net later than the
+# target is taken only when no net is early enough: a near late net had clocked the
+# register files of band 7 44 ps after their bank registers in a trial.
+proc ::top_clock_ahead {net_points target x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set best ""
+  set best_cost 1e9
+  foreach point $net_points {
+    lassign $point net arrival net_x net_y
+    if {$arrival > $target} {
+      continue
+    }
+    set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]
+    set cost [expr {$target - $arrival + $distance}]
+    if {$cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+    }
+  }
+  if {$best == ""} {
+    return [::top_clock_nearest $net_points $target $x $y]
+  }
+  return $best
+}
+
 # Join the register files ahead of their bank registers
 # Each register file gets a driver of its own beside its clock pins, since their 50 fF
 # would slow a leaf of the tree. The driver's input moves while it misses the target by
@@ -261,19 +287,39 @@ dict for {inst_name pin_names} $macros {
   }
   incr macro_index
 
-  # feed it from the tree, then correct once by the measured driver delay
+  # feed it from the tree, then correct by the measured delay
+  # The net of the round nearest the target stays.
   set driver_delay 25.0
   set input [$driver findITerm A]
+  set best_net ""
+  set best_miss 1e9
   for {set round 0} {$round < 4} {incr round} {
-    set net [::top_clock_nearest $net_points [expr {$target - $driver_delay}] $x $y]
+    set net [::top_clock_ahead $net_points [expr {$target - $driver_delay}] $x $y]
     $input disconnect
     $input connect $net
     estimate_parasitics -placement
     set arrival [::top_clock_arrival [$macro findITerm [lindex $pin_names 0]]]
-    if {abs($arrival - $target) < 10.0} {
+    if {abs($arrival - $target) < $best_miss} {
+      set best_net $net
+      set best_miss [expr {abs($arrival - $target)}]
+    }
+    if {$best_miss < 10.0} {
       break
     }
-    set driver_delay [expr {$arrival - [::top_clock_arrival $input]}]
+    # The delay counts from the net's listed arrival, since the driver's wire and
+    # load also slow the net that feeds it.
+    foreach point $net_points {
+      if {[lindex $point 0] == $net} {
+        set driver_delay [expr {$arrival - [lindex $point 1]}]
+        break
+      }
+    }
+  }
+  if {$net != $best_net} {
+    $input disconnect
+    $input connect $best_net
+    estimate_parasitics -placement
+    set arrival [::top_clock_arrival [$macro findITerm [lindex $pin_names 0]]]
   }
   lappend summary "$inst_name: bank registers [format %.0f $bank_mean] ps, register file [format %.0f $arrival] ps"
 }
