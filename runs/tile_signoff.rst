@@ -30,3 +30,23 @@ and the scan outputs are tied low. It stands in the pending list.
 
 The routed utilisation is 53.9% (4,885 um2 of cells in a 9,066 um2 core), under the
 56% target, so the next tile run takes a smaller outline.
+
+Run T7: hold margin on the column inputs
+========================================
+
+At the top the tiles' column nets are unbuffered, and the top's clock path to a tile's
+registers is about 615 ps, on all of which the 5% derates act, against 265 ps at the
+tile alone. Run P13 at the top missed hold by 31.7 ps at these pins. Run T7 (commit
+9c2d10b, 8 threads) gives the tile's column inputs a minimum input delay of -50 ps, so
+that the tile pads them itself. Placement is that of T6; the tree's repair padded the
+column inputs behind their port buffers (``col_ld_valid`` now passes a BUFx2 and an
+HB4xp67 before its input buffer), with 729 hold buffers in all, and the threshold ECO
+swapped 42 cells.
+
+``signoff run signoff/lsu_tile.toml --record`` on T7::
+
+    SIGNOFF PASS lsu_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+    figures: ... cell_area_um2=4884.3 ... power_mw=10.69 period_ns=1.176 setup_slack_ns=0.003415 hold_slack_ns=0.000867 ...
+
+Setup margin fell from +9.6 to +3.4 ps and hold from +3.0 to +0.9 ps (FF); the cell
+area grew 9 um2, to 55.9% of the core.

@@ -145,3 +145,25 @@ inputs need hold margin of their own (a negative minimum input delay in the tile
 of about the top's clock latency times the derate spread, so that the tile pads them
 behind its port buffers), which means a new tile run and new views. P13 was stopped in
 global routing, since its detailed routing would meet the register-file pins of P12.
+
+P14: the register files' west halo
+----------------------------------
+
+P14 is a trial (4 threads) on commit 9c2d10b, with the tile's views of run T6: the rows
+stop 5 um west of each register file (``MACRO_ROWS_HALO_X`` 5, die 175.1 x 672.6 um) and
+the per-macro clock drivers stand at the end of the row. Placement met the floorplan
+check (17 of 17 items, none of the 16,000-odd cells within the halo) and read -5.4 ps
+of setup. The register-file drivers, though, joined near tree nets that were later
+than their target::
+
+    top_clock_post: g_bank\[7\].u_bank.g_macro\[1\].u_sram.u_macro: bank registers 647 ps, register file 691 ps
+    top_clock_post: g_bank\[1\].u_bank.g_macro\[1\].u_sram.u_macro: bank registers 569 ps, register file 524 ps
+
+Bank 7's register files were clocked 44 ps after their bank registers instead of 50 ps
+before; run P12 had the same fault in smaller measure (bank 7 at 681 ps against 684
+ps). The search weighed 1 ps of arrival against 1 um of wire, so a near net late by
+20 ps won over an early one 60 um away, and the correction counted the driver's delay
+from its own input, which the long branch had already slowed. A second trial with
+only the early-net rule brought bank 7 to 666 ps. ``flow/top_clock_post.tcl`` now
+takes the nearest net that is early enough, counts the driver's delay from that net's
+listed arrival, and keeps the best of four rounds.
