@@ -269,7 +269,7 @@ def top_floorplan(db, block, directory):
     macro_height = macro_master.getHeight() / dbu
 
     # tile pitch holds a bank pair with its halo
-    pair = 2 * macro_height + 2 * MACRO_HALO_UM
+    pair = snap_up(macro_height, TILE_PITCH_GRID_UM) + macro_height + 2 * MACRO_HALO_UM
     channel = max(CHANNEL_MIN_UM, pair - tile_height)
     channel = snap_up(channel, ROW_UM)
     if channel > CHANNEL_MAX_UM:
@@ -307,9 +307,15 @@ def top_floorplan(db, block, directory):
     macro_x = snap_down(core[2] - macro_width, SITE_UM)
     for bank in range(8):
         pair_insts = sorted(macros[bank], key=lambda inst: inst.getName())
-        base = tile_y[bank] + (tile_height - 2 * macro_height) / 2
+        # The register files' M4 pins sit on the kit's M4 tracks only when the macro
+        # stands on the 2.16 um grid of rows and tracks, as the tiles do. Run P15 placed
+        # them on rows alone, and detailed routing found no path to 70 of their pins
+        # (DRT-0419 on every pin, then DRT-0255). The upper one therefore stands
+        # 34.56 um above the lower, not 33.6 um.
+        base = snap_down(tile_y[bank] + (tile_height - 2 * macro_height) / 2, TILE_PITCH_GRID_UM)
+        step = snap_up(macro_height, TILE_PITCH_GRID_UM)
         for index, inst in enumerate(pair_insts):
-            y = snap_down(base + index * macro_height, ROW_UM)
+            y = base + index * step
             lines.append(f"place_inst -name {{{inst.getName()}}} "
                          f"-location {{{macro_x:.3f} {y:.3f}}} -orientation R0 -status FIRM")
 

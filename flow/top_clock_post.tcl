@@ -321,6 +321,33 @@ dict for {inst_name pin_names} $macros {
     estimate_parasitics -placement
     set arrival [::top_clock_arrival [$macro findITerm [lindex $pin_names 0]]]
   }
+
+  # delay the driver while the register file is early
+  # Near some banks the tree has no net between its taps and its leaves, so the
+  # nearest early net is much earlier than the target (bank 7's register files at
+  # 133 ps ahead of their bank registers in run P15). One buffer measures the step,
+  # then the rest of the gap goes in at once.
+  set step_delay 0.0
+  for {set round 0} {$round < 3} {incr round} {
+    set gap [expr {$target - $arrival}]
+    if {$round == 1} {
+      set step_delay [expr {abs($first_gap - $gap)}]
+    }
+    if {$gap < 10.0 || ($round > 0 && $step_delay < 1.0)} {
+      break
+    }
+    set count 1
+    if {$round == 1} {
+      set count [expr {max(1, int(round($gap / $step_delay)))}]
+    }
+    for {set index 0} {$index < $count} {incr index} {
+      ::top_clock_delay $input clk_macro_[expr {$macro_index - 1}]_delay_${round}_$index
+      incr inserted
+    }
+    set first_gap $gap
+    estimate_parasitics -placement
+    set arrival [::top_clock_arrival [$macro findITerm [lindex $pin_names 0]]]
+  }
   lappend summary "$inst_name: bank registers [format %.0f $bank_mean] ps, register file [format %.0f $arrival] ps"
 }
 estimate_parasitics -placement

@@ -400,6 +400,35 @@ def check_top(block, dbu, die):
     record("pin_sides", not wrong, f"{len(wrong)} misplaced" + (f", first {wrong[0]}" if wrong else ""))
 
 
+def check_macro_tracks(block):
+    # A register-file pin off the M4 tracks leaves the router no straight way in.
+    layer = block.getDataBase().getTech().findLayer("M4")
+    grid = block.findTrackGrid(layer) if layer else None
+    if grid is None:
+        record("macro_pin_tracks", False, "no M4 track grid")
+        return
+    tracks = set(grid.getGridY())
+    pins = 0
+    off = []
+    for inst in block.getInsts():
+        if inst.getMaster().getName() != "fakeregfile_128x64":
+            continue
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            for mpin in iterm.getMTerm().getMPins():
+                for box in mpin.getGeometry():
+                    if box.getTechLayer().getName() != "M4":
+                        continue
+                    pins += 1
+                    centre = inst.getLocation()[1] + (box.yMin() + box.yMax()) // 2
+                    if centre not in tracks:
+                        off.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+    record("macro_pin_tracks", pins > 0 and not off,
+           f"{pins} register-file M4 pins, {len(off)} off the M4 tracks"
+           + (f", first {off[0]}" if off else ""))
+
+
 def check_macro_halo(block, dbu, settings):
     # The register files' pins face west, so the settings' row halo there must hold no cell.
     if "MACRO_ROWS_HALO_X" not in settings:
@@ -465,6 +494,7 @@ def main():
     else:
         check_top(block, dbu, die)
         check_macro_halo(block, dbu, settings)
+        check_macro_tracks(block)
 
     failed = results.count(False)
     print(f"{results.count(True)} passed, {failed} failed", flush=True)
