@@ -241,3 +241,47 @@ that decided something.
      - not run
      - not read
      - ``top_route.rst``
+   * - T7
+     - 9c2d10b
+     - lsu_tile
+     - detailed route, GDS, threshold ECO, whole sign-off
+     - 0.0 (sign-off +3.4 after the ECO)
+     - 0.0
+     - +0.9 (sign-off)
+     - 0
+     - 0 router markers
+     - 4,884
+     - ``tile_signoff.rst``
+   * - P14
+     - 9c2d10b (T6 views)
+     - tourmalet_lsu
+     - placement, clock tree and repair (trial, 4 threads); stopped
+     - -5.4 placed; +0.1 after the tree
+     - not read
+     - -12.3 after the tree (T6 views)
+     - not run
+     - not run
+     - not read
+     - ``top_route.rst``
+   * - P15
+     - 77974a6
+     - tourmalet_lsu
+     - global route; detailed route stopped (70 DRT-0255)
+     - -72.4 at global route (3 endpoints)
+     - -0.168
+     - +10.0 (2,916 buffers)
+     - 0
+     - stopped
+     - not read
+     - ``top_route.rst``
+   * - P16
+     - f5d09ee's clock rule on P15's placement
+     - tourmalet_lsu
+     - clock tree (trial, 4 threads); stopped in repair
+     - -66.4 in repair
+     - not read
+     - not run
+     - not run
+     - not run
+     - not read
+     - ``top_route.rst``

@@ -167,3 +167,59 @@ from its own input, which the long branch had already slowed. A second trial wit
 only the early-net rule brought bank 7 to 666 ps. ``flow/top_clock_post.tcl`` now
 takes the nearest net that is early enough, counts the driver's delay from that net's
 listed arrival, and keeps the best of four rounds.
+
+P15: the tile's hold margin and the halo
+----------------------------------------
+
+P15 ran the top from the floorplan on commit 77974a6 (8 threads), with the
+views of tile run T7 and the early-net rule for the register-file drivers. The
+placement read -83.6 ps at ``g_col[0].u_tile/ctl_sq_iter[0]`` (5 endpoints); the
+register files came between 133 ps ahead (bank 7, 458 ps against 591 ps) and 12 ps
+behind (bank 6) their bank registers. After the tree, setup and hold both met, and
+the tile's padding shows in the hold buffers: 2,815 against 5,351 in P13::
+
+    final |      12 |     767 |       76 |      1 |    45 |    +0.0% |    0.072 |   -46508.7 |        0.0 |      0 | _65837_/ENA
+    final |       0 |    2815 |            0 |    +0.2% |  10.003 |   0.000 | u_drain_switch.g_queue[0].u_queue.g_entry[6].word_q[67]$_DFF_P_/SI
+
+Global routing needed 14 extra iterations and ended with no overflow (M3 40.8%, M5
+35.0%, M4 9.7%, M6 3.9%). Its repair met hold (+10.0 ps, 101 more buffers) but left
+setup at -72.4 ps on three endpoints, the least significant bit of the squash
+broadcast into tiles 0 to 2::
+
+    final |      32 |     391 |      47 |     11 |    50 |    +0.0% |  -72.396 |   -46626.8 |     -167.7 |      3 | g_col\[0\].u_tile/ctl_sq_iter[0]
+
+The broadcast register ``sq_iter_q[0]`` sits in band 4, and its net runs about 340 um
+south through three BUFx24 with 80 to 87 ps of wire and 240 to 262 ps slews at each
+input; the drain queue 7 paths follow at -15.6 ps. This miss is open.
+
+Detailed routing stopped after 16 minutes (37 GB peak) with 70 DRT-0255 errors, again
+all in the route boxes at the register files' west edge (x = 163.6 to 167.6 um), so
+the 5 um halo had not been the cause. The router had warned on every register-file
+pin before it began::
+
+    [WARNING DRT-0419] No routing tracks pass through the center of Term g_bank\[0\].u_bank.g_macro\[0\].u_sram.u_macro/rdata_out[0]
+
+The register file's pins are 24 nm squares at its west edge on M4, and the macros
+stood on the row grid (0.27 um) alone: at y = 7.83 um the pin centres fall an eighth
+of a pitch off the M4 tracks (0.048 um), at y = 41.31 um five eighths. The tiles had
+met the same fault in an early trial and stand on the 2.16 um grid where rows and
+tracks repeat together. ``flow/floorplan.py`` now puts the register files on that
+grid (the upper macro of a pair 34.56 um above the lower), and the floorplan check
+fails any register-file pin off the M4 tracks; on P15's placement it fails all 3,360.
+
+P16: register-file clocks with delay buffers
+--------------------------------------------
+
+P16 was a trial (4 threads) from P15's placement with one more rule, landed in
+f5d09ee: a register file whose nearest early tree net is much earlier than its target
+gets delay buffers in front of its driver. Every register file then came 36 to 57 ps ahead of its bank
+registers except bank 0's (12 and 22 ps ahead, joined to a net later than the
+target)::
+
+    top_clock_post: g_bank\[7\].u_bank.g_macro\[1\].u_sram.u_macro: bank registers 591 ps, register file 546 ps
+    top_clock_post: g_bank\[6\].u_bank.g_macro\[1\].u_sram.u_macro: bank registers 587 ps, register file 551 ps
+    top_clock_post: 55 delay buffers, 32 register-file clock pins joined, 8 small clock gates joined
+
+P16 was stopped in the repair after the tree, since its macros stood off the tracks
+as P15's did. Run P17 (commit f5d09ee, 8 threads) starts from the floorplan with
+both fixes.
