@@ -11,24 +11,26 @@ and a March C- memory BIST. Every load returns 8 cycles after it is presented.
 
 ![lsu_tile after detailed routing](doc/figures/lsu_tile_routed.png)
 
-The picture is the routed tile of run T6, drawn by the flow's final report and scaled
+The picture is the routed tile of run T7, drawn by the flow's final report and scaled
 with ImageMagick. West is left: requests come in on the west edge, and the bank side
 is on the east edge. The placed top of an earlier run is in
 `doc/figures/tourmalet_lsu_placed.png` (run P5), with the eight tiles stacked on the
 west, the top-logic column in the middle and the sixteen macros on the east edge.
 
-**State: not signed off.** `lsu_tile` gives `SIGNOFF PASS` (run T6 with its
-threshold-voltage ECO, commit a9d21ba plus the ECO stage). `tourmalet_lsu` is not
-routed: its last clock tree (run P13, commit 4071197) meets setup within 0.8 ps but
-misses hold by 31.7 ps on the tiles' column inputs, and detailed routing (run P12,
-commit 5bb5c2f) stopped at the register files' west-edge pins. The top therefore has
-no GDS and no sign-off run, and the hierarchy figures (flat timing, skew, IR drop from
-the bumps) are measured on the tile alone. RTL freeze is not declared.
+**State: not signed off.** `lsu_tile` gives `SIGNOFF PASS` (run T7 with its
+threshold-voltage ECO, commit 9c2d10b). `tourmalet_lsu` is not routed: its last run
+to reach routing (P15, commit 77974a6) met setup and hold after its tree and routed
+globally with no overflow, but its detailed routing stopped at the register files'
+pins, which stood off the M4 tracks, and global routing left setup at -72.4 ps on the
+squash broadcast into tiles 0 to 2. Run P17 (commit f5d09ee) takes the top from the
+floorplan with the register files on the track grid. The top therefore has no GDS
+and no sign-off run, and the hierarchy figures (flat timing, skew, IR drop from the
+bumps) are measured on the tile alone. RTL freeze is not declared.
 
 ## Targets and results
 
-Tile figures are from `signoff run signoff/lsu_tile.toml` on run T6 after its ECO
-(`runs/tile_scan.rst`; `runs/signoff.csv` holds that run's figures). Top figures are
+Tile figures are from `signoff run signoff/lsu_tile.toml` on run T7 after its ECO
+(`runs/tile_signoff.rst`; `runs/signoff.csv` holds that run's figures). Top figures are
 from the flow's reports with parasitics estimated (`runs/top_clock.rst`,
 `runs/top_route.rst`), and are estimates. The run table is `runs/runs.rst`.
 
@@ -37,25 +39,25 @@ from the flow's reports with parasitics estimated (`runs/top_clock.rst`,
 | throughput | 8 loads and 8 stores per cycle | 8.0 and 8.0 | bench, `+test=virus` | met |
 | load latency | at most 9 cycles, equal for every load | 8 in every run | bench | met |
 | bench on RTL | all runs pass | 12 of 12 | bench | met |
-| tile sign-off | `SIGNOFF PASS` | PASS, 26 checks | T6 | met |
-| tile setup and hold, SS and FF, both modes | 0 ps | setup +9.6 ps, hold +3.0 ps | T6 sign-off | met |
-| gate simulation, tile | every run on both netlists, four starts | 24 of 24 items | T6 sign-off | met |
-| coverage, tile | 90% of lines and branches | pass | T6 sign-off | met |
-| mutants, tile | 26 of 30, 14 of 20 control | 29 of 30 (96.7%), four survivors named by sign-off | T6 sign-off | met |
+| tile sign-off | `SIGNOFF PASS` | PASS, 26 checks | T7 | met |
+| tile setup and hold, SS and FF, both modes | 0 ps | setup +3.4 ps, hold +0.9 ps | T7 sign-off | met |
+| gate simulation, tile | every run on both netlists, four starts | 24 of 24 items | T7 sign-off | met |
+| coverage, tile | 90% of lines and branches | 100% of lines, 98.5% of branches | T7 sign-off | met |
+| mutants, tile | 26 of 30, 14 of 20 control | 29 of 30 (96.7%), 17 of 20 control, four survivors named by sign-off | T7 sign-off | met |
 | mutants, top | 26 of 30, 14 of 20 control | 30 of 30, 17 of 20 | `--only mutants` | met |
-| static IR drop inside the tile | 0.5% at measured power | pass (2.4 mV VDD, 2.3 mV VSS) | T6 sign-off | met |
-| tile power, power-virus run | | 10.69 mW | T6 sign-off | measured |
-| tile DRC and LVS | no error beyond a stock block's | pass | T6 sign-off | met |
-| tile utilisation | 56% | 55.8% routed | floorplan check on T6 | met |
+| static IR drop inside the tile | 0.5% at measured power | 0.35% VDD (2.42 mV), 0.33% VSS (2.31 mV) | T7 sign-off | met |
+| tile power, power-virus run | | 10.69 mW | T7 sign-off | measured |
+| tile DRC and LVS | no error beyond a stock block's | pass | T7 sign-off | met |
+| tile utilisation | 56% | 55.9% routed | floorplan check on T7 | met |
 | scan chains | every register but the reset synchronisers on a chain | tile 4 chains of 1,552 and 1,553; top chains 32 to 39 stitched | floorplan check | met at the tile |
 | scan shift simulation | every chain of each final netlist | tile passes; top has no final netlist | `scripts/scan_shift.py` | open at the top |
 | four-state reset simulation | no control output unknown after reset | RTL of both levels and the tile's final netlist pass | `scripts/reset_four_state.py` | open at the top's final netlist |
-| SLVT share | at most 25% per level | tile 2.85% final, top 1.0% placed | `scripts/slvt_share.py`, placement report | met at the tile |
-| channels between tiles | at most 10 um | 5.67 um (P10 to P13) | floorplan | met |
-| top setup at SS | 0 ps after extraction | +0.8 ps placed (P11); -0.8 ps on one endpoint after the tree (P13) | P11, P13 | open |
-| top hold at FF | 0 ps after extraction | -31.7 ps after the tree, on the tiles' column inputs | P13 | open |
-| flat timing and clock skew across the hierarchy | 0 ps; 100 ps | tile alone: setup +9.6 ps, hold +3.0 ps, spread 42.9 ps | `scripts/flat_timing.tcl` | open at the top |
-| static IR drop at 1.25 x power, whole block | 3% per rail | tile alone 0.43% VDD, 0.41% VSS | `scripts/ir_hierarchy.py` | open at the top |
+| SLVT share | at most 25% per level | tile 2.83% final (T7), top 0.6% placed (P14) | `scripts/slvt_share.py`, placement report | met at the tile |
+| channels between tiles | at most 10 um | 5.67 um (P10 to P17) | floorplan | met |
+| top setup at SS | 0 ps after extraction | +0.07 ps after the tree; -72.4 ps on three endpoints at global route (squash broadcast into tiles 0 to 2) | P15 | open |
+| top hold at FF | 0 ps after extraction | +10.0 ps after the tree and at global route (2,916 hold buffers) | P15 | open until extracted |
+| flat timing and clock skew across the hierarchy | 0 ps; 100 ps | tile alone (T7): setup +3.4 ps, hold +0.9 ps, spread 41.7 ps | `scripts/flat_timing.tcl` | open at the top |
+| static IR drop at 1.25 x power, whole block | 3% per rail | tile alone (T7) 0.43% VDD, 0.41% VSS | `scripts/ir_hierarchy.py` | open at the top |
 | BIST on the final netlist | passes | tile gate simulation only | | open |
 | tile cells | about 24,000 | 25,821 at synthesis (about 24,300 without buffers) | synthesis | met |
 | top cells | 34,000 locked | about 38,600 | synthesis | see below |
@@ -72,18 +74,21 @@ before any hot-spot work; the top's maps need a routed top.
 
 ## Open items
 
-Each stands in `signoff/pending` with its figure:
+The misses stand in `signoff/pending` with their figures:
 
-- The top is not routed (`runs/top_route.rst`). Detailed routing of run P12 stopped
-  with 70 DRT-0255 errors, all at the register files' pins on their west edge, where
-  the halo is 1 um and hold buffers and the macros' clock drivers crowd the rows; the
-  next run needs a wider west halo (about 5 um) with the drivers outside it.
-- Hold at the tiles' column inputs misses by 31.7 ps after the top's tree (P13). The
-  column ports' minimum budget counts from the top's mean clock arrival, and the 5%
-  derate acts on the whole 615 ps path to a tile's registers; the column nets are
-  don't-touch at the top (their buffers otherwise filled the channels, run P10), so the
-  tile must pad its column inputs itself: a negative minimum input delay on them in
-  the tile's SDC, then a new tile run and views.
+- The top is not routed (`runs/top_route.rst`). Detailed routing of runs P12 and P15
+  stopped with 70 DRT-0255 errors at the register files' pins. The cause was found in
+  P15: the register files stood on the row grid alone, so no M4 track passed through
+  their 24 nm pins (DRT-0419 on all 3,360). The floorplan now puts them on the 2.16 um
+  grid of rows and tracks, and run P17 starts from there.
+- Setup misses by 72.4 ps at global route (P15) on the lowest bit of the squash
+  broadcast into tiles 0 to 2: one register in band 4 drives all eight tiles over
+  about 340 um of wire, and repair did not rebuffer it. A copy of the broadcast
+  register per half of the die, or a routing layer rule for the broadcast, would
+  shorten it; neither is in yet.
+- The register files are clocked 36 to 57 ps ahead of their bank registers in trial
+  P16, but bank 0's only 12 to 22 ps, since its driver joins a tree net later than
+  its target.
 - With no routed top, the top's sign-off run, flat timing and skew across the
   hierarchy, the IR drop from the bumps, the scan shift and four-state simulations of
   the top's final netlist and BIST on it have not run.
