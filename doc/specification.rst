@@ -272,9 +272,9 @@ Top microarchitecture
        queue per tile, one arbiter and write register per bank, credit and
        acknowledgment registers per tile
    * - Controller inputs
-     - ``ctl_cmt_*`` and ``ctl_sq_*`` are registered beside their pins and
-       broadcast to every tile in the next cycle. ``col_*`` and ``ctl_mis_*``
-       connect the top's ports straight to the tile ports
+     - ``ctl_cmt_*`` and ``ctl_sq_*`` are registered in one copy per tile,
+       beside the tile, and reach the tile in the next cycle. ``col_*`` and
+       ``ctl_mis_*`` connect the top's ports straight to the tile ports
    * - APB slave and registers
      - The slave runs on ``pclk`` and forwards each access to the register
        file on ``clk`` as one four-phase level handshake, request and
@@ -450,8 +450,10 @@ against the 1.176 ns period with 35 ps of setup uncertainty.
        the west strip (estimate)
    * - ``ctl_cmt_*``, ``ctl_sq_*``
      - 450 ps
-     - From the top's register at mid-height, up to about 320 um of broadcast
-       (about 160 to 180 ps) plus clock-to-output and buffers (estimate)
+     - From the tile's own copy of the command register, planned at mid-height
+       with up to about 320 um of broadcast (about 160 to 180 ps) plus
+       clock-to-output and buffers (estimate); the copy beside the tile leaves
+       the margin in hand
    * - ``ctl_mis_*``
      - 650 ps
      - 590 ps outside the die plus about 60 ps in the top
@@ -470,7 +472,10 @@ against the 1.176 ns period with 35 ps of setup uncertainty.
 Putting the controller inputs through a top register costs one cycle but
 keeps the 590 ps outside the die and the broadcast in separate cycles. Without
 it, 1,176 - 35 - 590 = 551 ps would have to cover the broadcast to all eight
-tiles and the commit and squash compare in every entry.
+tiles and the commit and squash compare in every entry. The register has one copy
+per tile: a single copy at mid-height (run P15) put about 340 um of wire after the
+register, which missed setup by 72 ps into tiles 0 to 2 at global route. With a copy
+beside each tile, the wire runs from the pins to the copies within the 551 ps.
 
 Credit loop
 -----------

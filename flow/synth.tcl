@@ -4,10 +4,12 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
-# Keep the per-tile reset registers apart
-# They share one input, so register merging would leave one flop driving all tiles.
+# Keep the per-tile registers apart
+# The per-tile reset and controller command registers share their inputs, so register
+# merging would leave one flop driving all tiles. They are found by the wires they
+# drive: a selection by cell name found none, and the reset copies had been merged.
 yosys proc
-setattr -set keep 1 t:\$dff c:*g_tile_rst* %i
+setattr -set keep 1 w:tile_rst_n w:cmt_valid_q w:cmt_iter_q w:sq_valid_q w:sq_iter_q %u %u %u %u %ci1 t:\$dff %i
 
 # Map generic logic, flat
 synth -flatten -top $::env(DESIGN_NAME) {*}$::env(SYNTH_ARGS) \

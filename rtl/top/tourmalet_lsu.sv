@@ -92,11 +92,11 @@ module tourmalet_lsu
   logic [DATA_W-1:0] bist_wmask;
   logic [2*BANKS*DATA_W-1:0] bist_rdata;
 
-  // controller broadcast registers
-  logic cmt_valid_q;
-  logic [ITER_W-1:0] cmt_iter_q;
-  logic sq_valid_q;
-  logic [ITER_W-1:0] sq_iter_q;
+  // controller command registers, one copy per tile
+  logic [COLUMNS-1:0] cmt_valid_q;
+  logic [COLUMNS*ITER_W-1:0] cmt_iter_q;
+  logic [COLUMNS-1:0] sq_valid_q;
+  logic [COLUMNS*ITER_W-1:0] sq_iter_q;
 
   // tile east edges
   logic [COLUMNS-1:0] xb_ld_valid;
@@ -201,20 +201,25 @@ module tourmalet_lsu
     .bist_rdata  (bist_rdata)
   );
 
-  // register the controller commands beside the pins
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      cmt_valid_q <= 1'b0;
-      sq_valid_q <= 1'b0;
-    end else begin
-      cmt_valid_q <= ctl_cmt_valid;
-      sq_valid_q <= ctl_sq_valid;
+  // register the controller commands beside each tile
+  // One register at mid-height for all eight tiles put about 340 um of wire after it,
+  // and the squash missed setup into tiles 0 to 2. Each tile now has its own copy, and
+  // the wire runs from the pins to the copies, in the cycle before.
+  for (genvar k = 0; k < COLUMNS; k++) begin : g_ctl_q
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        cmt_valid_q[k] <= 1'b0;
+        sq_valid_q[k] <= 1'b0;
+      end else begin
+        cmt_valid_q[k] <= ctl_cmt_valid;
+        sq_valid_q[k] <= ctl_sq_valid;
+      end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    cmt_iter_q <= ctl_cmt_iter;
-    sq_iter_q <= ctl_sq_iter;
+    always_ff @(posedge clk) begin
+      cmt_iter_q[k*ITER_W +: ITER_W] <= ctl_cmt_iter;
+      sq_iter_q[k*ITER_W +: ITER_W] <= ctl_sq_iter;
+    end
   end
 
   // disable the tiles while BIST runs
@@ -242,10 +247,10 @@ module tourmalet_lsu
       .col_st_iter     (col_st_iter[k*ITER_W +: ITER_W]),
       .col_rd_valid    (col_rd_valid[k]),
       .col_rd_data     (col_rd_data[k*DATA_W +: DATA_W]),
-      .ctl_cmt_valid   (cmt_valid_q),
-      .ctl_cmt_iter    (cmt_iter_q),
-      .ctl_sq_valid    (sq_valid_q),
-      .ctl_sq_iter     (sq_iter_q),
+      .ctl_cmt_valid   (cmt_valid_q[k]),
+      .ctl_cmt_iter    (cmt_iter_q[k*ITER_W +: ITER_W]),
+      .ctl_sq_valid    (sq_valid_q[k]),
+      .ctl_sq_iter     (sq_iter_q[k*ITER_W +: ITER_W]),
       .ctl_mis_valid   (ctl_mis_valid[k]),
       .ctl_mis_iter    (ctl_mis_iter[k*ITER_W +: ITER_W]),
       .xb_ld_valid     (xb_ld_valid[k]),
