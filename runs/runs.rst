@@ -285,3 +285,25 @@ that decided something.
      - not run
      - not read
      - ``top_route.rst``
+   * - P17
+     - f5d09ee
+     - tourmalet_lsu
+     - placement; stopped in the tree's repair
+     - -83.6 placed
+     - -0.283 placed
+     - not run
+     - not run
+     - not run
+     - not read
+     - ``top_route.rst``
+   * - P18
+     - 860095c
+     - tourmalet_lsu
+     - placement (running on: clock tree and routing)
+     - +0.075 placed (report -4.3)
+     - 0.0 placed
+     - not run
+     - not run
+     - not run
+     - 6,471
+     - ``top_route.rst``

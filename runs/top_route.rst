@@ -223,3 +223,23 @@ target)::
 P16 was stopped in the repair after the tree, since its macros stood off the tracks
 as P15's did. Run P17 (commit f5d09ee, 8 threads) starts from the floorplan with
 both fixes.
+
+P17 and P18: register files on the track grid, commands copied per tile
+-----------------------------------------------------------------------
+
+P17 (commit f5d09ee, 8 threads) placed the register files on the 2.16 um grid; its
+placement still read -83.6 ps at ``g_col[0].u_tile/ctl_sq_iter[0]``, the single
+command register at mid-height. It was stopped in the tree's repair once the RTL gave
+each tile its own command registers (commit 860095c).
+
+That change also found that synthesis had merged the eight per-tile reset registers
+into one: the keep attribute selected them by cell name, which matched nothing after
+``proc``. A scratch synthesis of the top with the selection by driven wire keeps 8
+reset and 8 x 18 command flops (8,851 scan flops, 133 more than before).
+
+P18 runs commit 860095c from synthesis (placement at 4 threads in a scratch build,
+then the tree and routing at 8 threads in the main build). Its placement met the
+floorplan check in full (18 of 18, all 3,360 register-file pins on M4 tracks, no cell
+in the register files' halos) and placement repair ended with setup met::
+
+    final |       3 |     107 |        0 |      0 |     8 |    +0.0% |    0.075 |   -45000.0 |        0.0 |      0 | u_bist.fail$_SDFF_PP0_/D
