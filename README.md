@@ -22,8 +22,9 @@ threshold-voltage ECO, commit 9c2d10b). `tourmalet_lsu` is not routed: its last 
 to reach routing (P15, commit 77974a6) met setup and hold after its tree and routed
 globally with no overflow, but its detailed routing stopped at the register files'
 pins, which stood off the M4 tracks, and global routing left setup at -72.4 ps on the
-squash broadcast into tiles 0 to 2. Run P17 (commit f5d09ee) takes the top from the
-floorplan with the register files on the track grid. The top therefore has no GDS
+squash broadcast into tiles 0 to 2. Run P18 (commit 860095c) takes the top from
+synthesis with both causes removed: the register files stand on the track grid, and
+each tile has its own copy of the command registers. The top therefore has no GDS
 and no sign-off run, and the hierarchy figures (flat timing, skew, IR drop from the
 bumps) are measured on the tile alone. RTL freeze is not declared.
 
@@ -80,12 +81,12 @@ The misses stand in `signoff/pending` with their figures:
   stopped with 70 DRT-0255 errors at the register files' pins. The cause was found in
   P15: the register files stood on the row grid alone, so no M4 track passed through
   their 24 nm pins (DRT-0419 on all 3,360). The floorplan now puts them on the 2.16 um
-  grid of rows and tracks, and run P17 starts from there.
-- Setup misses by 72.4 ps at global route (P15) on the lowest bit of the squash
-  broadcast into tiles 0 to 2: one register in band 4 drives all eight tiles over
-  about 340 um of wire, and repair did not rebuffer it. A copy of the broadcast
-  register per half of the die, or a routing layer rule for the broadcast, would
-  shorten it; neither is in yet.
+  grid of rows and tracks; run P18's placement has all 3,360 pins on tracks.
+- Setup missed by 72.4 ps at global route (P15) on the lowest bit of the squash
+  broadcast into tiles 0 to 2: one register in band 4 drove all eight tiles over
+  about 340 um of wire. Each tile now has its own copy of the commit and squash
+  registers (commit 860095c); run P18 placed with setup met, and its routing is not
+  yet read.
 - The register files are clocked 36 to 57 ps ahead of their bank registers in trial
   P16, but bank 0's only 12 to 22 ps, since its driver joins a tree net later than
   its target.
