@@ -299,11 +299,11 @@ that decided something.
    * - P18
      - 860095c
      - tourmalet_lsu
-     - placement (running on: clock tree and routing)
-     - +0.075 placed (report -4.3)
-     - 0.0 placed
-     - not run
-     - not run
+     - global route repair (running on)
+     - +0.075 placed; -64.7 after the tree; -32.4 in global route repair
+     - -1.71 after the tree
+     - +10.0 after the tree (2,132 buffers)
+     - 0
      - not run
      - 6,471
      - ``top_route.rst``

@@ -243,3 +243,18 @@ floorplan check in full (18 of 18, all 3,360 register-file pins on M4 tracks, no
 in the register files' halos) and placement repair ended with setup met::
 
     final |       3 |     107 |        0 |      0 |     8 |    +0.0% |    0.075 |   -45000.0 |        0.0 |      0 | u_bist.fail$_SDFF_PP0_/D
+
+P18's tree left setup at -64.7 ps on 110 endpoints (drain queue 6's head stamp) and
+met hold with 2,132 buffers (P15: +0.07 ps and 2,815). The register files came 17 to
+59 ps ahead of their bank registers, except bank 7's macro 0 (36 ps after) and bank
+6's (5 to 9 ps ahead)::
+
+    final |      17 |     563 |       59 |      5 |    46 |    +0.0% |  -64.673 |   -47827.9 |    -1706.4 |    110 | u_drain_switch.g_queue\[6\].u_queue.head_stamp\[1\]$_DFFE_PP_/D
+    final |       0 |    2132 |            0 |    +0.3% |  10.006 |   0.000 | u_drain_switch.g_queue[7].u_queue.g_entry[2].word_q[30]$_DFF_P_/SI
+
+Global routing cleared its overflow in 4 extra iterations (P15: 14) and ended with
+none (M3 39.6%, M5 35.4%). Its repair started at -114.5 ps on 434 endpoints, the worst
+on the per-tile command copies (``cmt_iter_q[3]``): the long wire now runs from the
+pins to the copies, and repair buffers it no better than it did after the single
+register. The repair stood at -32.4 ps at its iteration 1,395 when this record was
+written; the run goes on to detailed routing.

@@ -85,8 +85,10 @@ The misses stand in `signoff/pending` with their figures:
 - Setup missed by 72.4 ps at global route (P15) on the lowest bit of the squash
   broadcast into tiles 0 to 2: one register in band 4 drove all eight tiles over
   about 340 um of wire. Each tile now has its own copy of the commit and squash
-  registers (commit 860095c); run P18 placed with setup met, and its routing is not
-  yet read.
+  registers (commit 860095c); run P18 placed with setup met, but the long wire now
+  runs from the pins to the copies, and global route repair started at -114.5 ps on
+  those paths. Repair does not buffer these 340 um wires well (segments of about
+  110 um with 250 ps slews in P15).
 - The register files are clocked 36 to 57 ps ahead of their bank registers in trial
   P16, but bank 0's only 12 to 22 ps, since its driver joins a tree net later than
   its target.
