@@ -258,3 +258,10 @@ on the per-tile command copies (``cmt_iter_q[3]``): the long wire now runs from 
 pins to the copies, and repair buffers it no better than it did after the single
 register. The repair stood at -32.4 ps at its iteration 1,395 when this record was
 written; the run goes on to detailed routing.
+
+P18's repair at global route ended at -20.8 ps on 10 endpoints (a small clock gate's
+enable) with hold met after 111 more buffers. Its detailed routing printed no
+DRT-0419 warning (P15: one for every register-file pin) and passed 90% of its first
+iteration without a DRT-0255 stop; it was still routing when this record was written::
+
+    final |      41 |     509 |       48 |      6 |    51 |    +0.0% |  -20.781 |   -46845.8 |      -94.8 |     10 | _66171_/ENA
