@@ -60,8 +60,11 @@ handoff: views
 # The tile's run must pass before the top's, whose levels check reads it.
 signoff: signoff-runs signoff-scripts
 
+# The top's bump feed points follow its M9 straps: they are written again from the
+# routed top before its run (the committed file changes only with the outline or grid).
 signoff-runs: handoff
 	$(SIGNOFF) run signoff/lsu_tile.toml -j $(THREADS) --record
+	openroad -python -exit scripts/bump_sources.py $(TOP_FINAL)/6_final.odb signoff/tourmalet_lsu.bumps.toml
 	$(SIGNOFF) run signoff/tourmalet_lsu.toml -j $(THREADS) --record
 
 signoff-scripts: signoff-runs
