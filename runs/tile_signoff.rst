@@ -50,3 +50,20 @@ swapped 42 cells.
 
 Setup margin fell from +9.6 to +3.4 ps and hold from +3.0 to +0.9 ps (FF); the cell
 area grew 9 um2, to 55.9% of the core.
+
+T7 rebuilt on a new machine
+===========================
+
+The build folder of earlier runs was lost with the machine. On commit 58f3fb8, whose
+tile inputs are those of T7, ``make -f flow/flow.mk tile-views THREADS=8`` rebuilt the
+tile from an empty build folder (synthesis to views, about 75 minutes). The tree's
+repair added 729 hold buffers, as in T7, and ``signoff run signoff/lsu_tile.toml -j 4
+--record`` gave T7's figures to the last digit, so ``runs/signoff.csv`` is unchanged::
+
+    SIGNOFF PASS lsu_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+    figures: ... cell_area_um2=4884.3 ... power_mw=10.69 period_ns=1.176 setup_slack_ns=0.003415 hold_slack_ns=0.000867 ...
+
+On this rebuilt tile the project's scripts were run again and pass: ``scan_shift.py``
+(4 chains, 6,209 flops, 1,873 shift cycles), ``reset_four_state.py --netlist`` (12
+outputs known for 200 cycles after reset) and ``check_floorplan.py`` on sign-off's
+final database (11 of 11, 55.9% of the core).
