@@ -92,7 +92,11 @@ foreach bterm [$block getBTerms] {
   }
 
   # scan outputs: follow the port back through its buffers to the driver
+  # The port moves to the last repeater's net. Its old net keeps the port's name, which
+  # the written netlist would then give to two nets, joined by the repeaters into a
+  # loop: that net is renamed.
   if {[string match {scan_out\[*} $port]} {
+    set port_net $net
     set load $bterm
     while {1} {
       set driver [::scan_driver $net]
@@ -109,6 +113,9 @@ foreach bterm [$block getBTerms] {
       if {[::scan_single_load $net] == ""} {
         break
       }
+    }
+    if {[$bterm getNet] != $port_net && [$port_net getName] eq $port} {
+      $port_net rename [string map {[ _ ] {}} $port]_core
     }
   }
 }
