@@ -46,6 +46,35 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous reset pins, released through a two-flop synchroniser in each clock domain"
 
+# The APB interface crosses from pclk to clk by a four-phase handshake: the request and
+# its acknowledge each pass a two-flop synchroniser, and the bundle on either side is
+# held stable while its strobe is up, taken on the synchronised strobe.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.reg_req", "u_regfile.reg_ack"]
+modes = ["func"]
+reason = "APB request into the core clock and its acknowledge back, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.reg_addr", "u_apb_slave.reg_wdata", "u_apb_slave.reg_write"]
+modes = ["func"]
+reason = "address, write data and direction, held from the request's rise to the acknowledge; the register file takes them on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.reg_rdata", "u_regfile.reg_error"]
+modes = ["func"]
+reason = "read data and error, held while the acknowledge is up; the APB slave takes them on the synchronised acknowledge"
+
+# The APB slave starts an access on PSEL in the setup phase and holds it until PREADY, so
+# PENABLE adds nothing; no register has a bit above 23, so the top byte of PWDATA is
+# never read (RTL: lsu_apb_slave, lsu_regfile).
+[[allow]]
+what = "unread_input"
+names = ["apb_penable", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "APB inputs that the slave does not need: it starts on PSEL in the setup phase and holds the access until PREADY, and no register has a bit above 23"
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
