@@ -307,3 +307,14 @@ that decided something.
      - not run
      - 6,471
      - ``top_route.rst``
+   * - P19
+     - 58f3fb8
+     - tourmalet_lsu
+     - GDS and a full sign-off run (SIGNOFF FAIL)
+     - -67.0 signed off (SS, after the threshold ECO); -20.8 at global route
+     - -0.725 signed off (24 endpoints)
+     - -20.0 signed off (FF, 59 endpoints)
+     - 0
+     - 0 (detailed route), drc passes
+     - 7,175.5 (top cells only)
+     - ``top_route.rst``

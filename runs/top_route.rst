@@ -265,3 +265,81 @@ DRT-0419 warning (P15: one for every register-file pin) and passed 90% of its fi
 iteration without a DRT-0255 stop; it was still routing when this record was written::
 
     final |      41 |     509 |       48 |      6 |    51 |    +0.0% |  -20.781 |   -46845.8 |      -94.8 |     10 | _66171_/ENA
+
+P19: the first routed top and its first sign-off run
+-----------------------------------------------------
+
+The build folder of earlier runs was lost with the machine, P18's run with it. P19
+rebuilt the top on commit 58f3fb8 (P18's flow and RTL) from an empty build folder,
+after the tile (``runs/tile_signoff.rst``, T7 rebuilt), with ``make -f flow/flow.mk
+top-route THREADS=8``: synthesis to GDS in 2 h 50 min. Each stage repeated P18's
+figures: placement +0.075 ps, the tree -64.7 ps and hold +10.0 ps with 2,132 buffers,
+global route with no overflow and its repair at -20.8 ps. Detailed routing took 1 h 20
+min at 8 threads (peak 28 GB) and ended with no violation after 6 iterations (19,994,
+3,016, 2,293, 89, 7, 7, 0). The flow's final report read setup -79.3 ps and hold
+-25.4 ps (FF, read-crossbar data into tile 3); the threshold ECO swapped 618 cells to
+SLVT in seven rounds and left -67.0 ps.
+
+``signoff run signoff/tourmalet_lsu.toml -j 8 --record`` on P19 (40 min, DRC most of
+it)::
+
+    SIGNOFF FAIL tourmalet_lsu (not signed off): 21 passed; failed: equiv, rtl, crossings, ir, clocks, electrical; open: structure, slack; not applicable: frozen, antenna, rebuilt, faults, record
+    figures: ... synth_cells=39095 die_area_um2=1.1778e+05 core_area_um2=1.1414e+05 cell_area_um2=7175.5 wire_length_um=8.088e+05 power_mw=229.01 period_ns=1.176 setup_slack_ns=-0.06703 hold_slack_ns=-0.39289 timed_endpoints=44894 ...
+
+Passed: design, bench (16 of 16), coverage, mutants, gatesim (24 of 24, BIST among
+the runs on the final netlist), size, placement, macros, grid, routing, parasitics,
+corners, sdc, constrained, exceptions, lvs (metal traced to pins; asap7 has no LVS
+deck), drc, levels and goals. The misses, each with its cause, stand in
+``signoff/pending``:
+
+- slack: setup -67.0 ps at SS (a drain queue head stamp into the enable of clock gate
+  ``_66171_``, 24 endpoints); hold -20.0 ps at FF on 59 endpoints, read-crossbar data
+  into tile 3, whose view asks 121.4 ps of hold at ``xb_rd_data`` (the tile pads only
+  its column inputs); removal -392.9 ps in shift mode from ``presetn`` and ``rst_n``
+  into the reset synchronisers.
+- structure, equiv, rtl, scan shift and flat timing: 23 scan outputs between ``scan_out[8]`` and ``scan_out[31]``.
+  ``flow/scan_repeaters.tcl`` moved each scan output port to its last repeater's net
+  and left the old net with the port's name; the written netlist then gives one name
+  to both, and the repeater closes a loop (``assign scan_out[8] =
+  scan_repeater_213_net;`` beside a repeater driven by ``scan_out[8]``). The layout is
+  right; the netlist is not. The script now renames the old net (tested on P19's
+  global placement: 23 name clashes before, none after). On P19's routed database
+  ``flow/tourmalet_lsu/rename_port_nets.tcl`` renamed the 23 nets and wrote the
+  database, DEF and netlist again (the GDS carries no net names).
+- crossings: the APB register interface's 907 pclk-to-clk crossings have no entry.
+- ir: VSS 2.31% (limit 1.9%) at bank 0's register file 0; every register file's VSS
+  pins read 12 to 16 mV against 4 to 8 mV in the logic beside them.
+- clocks: clock slew 115.5 ps at TT on 65 pins (limit 60); port skew 68.8 ps at one
+  port register (limit 58.8).
+- electrical: slews up to 872 ps on 81 pins, the worst at the per-tile command copies,
+  whose inputs run about 340 um.
+
+The project's scripts on P19: ``check_floorplan.py`` on sign-off's final database
+passes 18 of 18; ``slvt_share.py`` gives the tile 2.83% and the top 3.44%;
+``reset_four_state.py --netlist`` on the top's netlist passes (6 outputs known for 200
+cycles); ``ir_hierarchy.py`` fails at VSS 3.30% (VDD 2.35%, limit 3%);
+``scan_shift.py`` on the routed netlist fails on the 23 looped outputs (chains 0 to 7, 17
+and 32 to 39 pass); ``flat_timing.tcl`` stopped on the parasitics of the 46 repeater
+outputs at those nets. ``ir_maps.py`` drew the top's maps into ``doc/figures/ir/``:
+these are the maps before any hot-spot work.
+
+After the rename on P19's routed database, ``signoff run signoff/tourmalet_lsu.toml
+--only structure,equiv,rtl,parasitics`` (its own ``--out``) passed equiv (6 of 6), rtl
+(6 of 6) and parasitics; structure failed only on the 9 unread APB inputs. So the
+register and register-file differences that the full run reported came from the loops
+alone. With the APB handshake's crossings and the unread APB inputs declared in
+``signoff/tourmalet_lsu.toml``, ``--only crossings`` and ``--only structure`` pass on
+the same database. The full sign-off run has not been repeated on the renamed
+database; its other figures (timing, IR, clocks, electrical, DRC, LVS) read the same
+layout and net lengths.
+
+``scripts/flat_timing.tcl`` on the renamed database (``FLAT_TOP_RUN`` set to that
+rerun's folder, for its parasitics), one sta session a corner and mode::
+
+    FLAT TIMING FAIL (top): worst setup -66.3 ps, worst hold -388.2 ps, clock spread 208.0 ps (limit 100)
+
+Setup -66.3 ps at SS (``_66171_/ENA``, as sign-off read it); hold -33.1 ps at FF in
+functional mode inside tile 3 (``u_return_pipe.bank_data_q[36]``, behind the
+``xb_rd_data`` pin where the tile's view read -20.0 ps); removal -388.2 ps (SS) and
+-269.4 ps (FF) in shift mode at the reset synchronisers; the clock's arrivals over the
+top's and the tiles' registers spread 208.0 ps at SS and 155.2 ps at FF.
