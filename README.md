@@ -13,91 +13,95 @@ and a March C- memory BIST. Every load returns 8 cycles after it is presented.
 
 The picture is the routed tile of run T7, drawn by the flow's final report and scaled
 with ImageMagick. West is left: requests come in on the west edge, and the bank side
-is on the east edge. The placed top of an earlier run is in
-`doc/figures/tourmalet_lsu_placed.png` (run P5), with the eight tiles stacked on the
-west, the top-logic column in the middle and the sixteen macros on the east edge.
+is on the east edge. The routed top of run P19 is in
+`doc/figures/tourmalet_lsu_routed.png` (the flow's final routing picture, 287 by 1,026
+pixels): the eight tiles stacked on the west, the top logic's routing in the middle
+column and the sixteen register files on the east edge.
 
 **State: not signed off.** `lsu_tile` gives `SIGNOFF PASS` (run T7 with its
-threshold-voltage ECO, commit 9c2d10b). `tourmalet_lsu` is not routed: its last run
-to reach routing (P15, commit 77974a6) met setup and hold after its tree and routed
-globally with no overflow, but its detailed routing stopped at the register files'
-pins, which stood off the M4 tracks, and global routing left setup at -72.4 ps on the
-squash broadcast into tiles 0 to 2. Run P18 (commit 860095c) takes the top from
-synthesis with both causes removed: the register files stand on the track grid, and
-each tile has its own copy of the command registers. The top therefore has no GDS
-and no sign-off run, and the hierarchy figures (flat timing, skew, IR drop from the
-bumps) are measured on the tile alone. RTL freeze is not declared.
+threshold-voltage ECO, commit 9c2d10b; rebuilt on this machine from an empty build
+folder with the same figures). `tourmalet_lsu` is routed and has had its first full
+sign-off run (run P19, the flow of commit 58f3fb8): `SIGNOFF FAIL`, 21 checks passed
+(DRC, LVS, gate simulation with BIST on the final netlist, bench, coverage, mutants
+among them), six failed and two open. Setup misses by 67.0 ps and hold by 20.0 ps
+(FF) and by 392.9 ps of removal in shift mode; the misses and their causes are in
+`signoff/pending` and `runs/top_route.rst`. RTL freeze is not declared.
 
 ## Targets and results
 
 Tile figures are from `signoff run signoff/lsu_tile.toml` on run T7 after its ECO
-(`runs/tile_signoff.rst`; `runs/signoff.csv` holds that run's figures). Top figures are
-from the flow's reports with parasitics estimated (`runs/top_clock.rst`,
-`runs/top_route.rst`), and are estimates. The run table is `runs/runs.rst`.
+(`runs/tile_signoff.rst`). Top figures are from `signoff run
+signoff/tourmalet_lsu.toml` on run P19 (`runs/top_route.rst`) unless the row says
+otherwise; `runs/signoff.csv` holds both runs' figures. The run table is
+`runs/runs.rst`.
 
 | target | specification | measured | source | state |
 |---|---|---|---|---|
 | throughput | 8 loads and 8 stores per cycle | 8.0 and 8.0 | bench, `+test=virus` | met |
 | load latency | at most 9 cycles, equal for every load | 8 in every run | bench | met |
-| bench on RTL | all runs pass | 12 of 12 | bench | met |
+| bench on RTL | all runs pass | 16 of 16 at the top, 15 of 15 at the tile | T7 and P19 sign-off | met |
 | tile sign-off | `SIGNOFF PASS` | PASS, 26 checks | T7 | met |
 | tile setup and hold, SS and FF, both modes | 0 ps | setup +3.4 ps, hold +0.9 ps | T7 sign-off | met |
-| gate simulation, tile | every run on both netlists, four starts | 24 of 24 items | T7 sign-off | met |
-| coverage, tile | 90% of lines and branches | 100% of lines, 98.5% of branches | T7 sign-off | met |
-| mutants, tile | 26 of 30, 14 of 20 control | 29 of 30 (96.7%), 17 of 20 control, four survivors named by sign-off | T7 sign-off | met |
-| mutants, top | 26 of 30, 14 of 20 control | 30 of 30, 17 of 20 | `--only mutants` | met |
-| static IR drop inside the tile | 0.5% at measured power | 0.35% VDD (2.42 mV), 0.33% VSS (2.31 mV) | T7 sign-off | met |
-| tile power, power-virus run | | 10.69 mW | T7 sign-off | measured |
-| tile DRC and LVS | no error beyond a stock block's | pass | T7 sign-off | met |
+| top sign-off | `SIGNOFF PASS` | FAIL: 21 passed; equiv, rtl, crossings, ir, clocks, electrical failed; structure and slack open. After the net rename and the crossing entries, equiv, rtl, structure and crossings pass in `--only` runs; slack, ir, clocks and electrical remain | P19 | open |
+| top setup at SS | 0 ps | -67.0 ps, 24 endpoints (drain queue head stamp into a clock gate's enable) | P19 sign-off | open |
+| top hold, both modes | 0 ps | -20.0 ps at FF (read-crossbar data into tile 3), -6.0 ps at TT; removal -392.9 ps in shift mode (reset ports) | P19 sign-off | open |
+| gate simulation | every run on both netlists, four starts | tile 24 of 24, top 24 of 24 (BIST runs on the final netlist) | T7 and P19 sign-off | met |
+| coverage | 90% of lines and branches | tile 100% and 98.5%; top passes | T7 and P19 sign-off | met |
+| mutants | 26 of 30, 14 of 20 control | tile 29 of 30, 17 of 20 control; top passes | T7 and P19 sign-off | met |
+| DRC and LVS | no error beyond a stock block's | tile and top pass (metal traced to pins) | T7 and P19 sign-off | met |
+| static IR drop inside a level | 1.9% at measured power (top), 0.5% (tile) | tile 0.35% VDD, 0.33% VSS; top VDD passes, VSS 2.31% at a register file | T7 and P19 sign-off | open at the top |
+| static IR drop at 1.25 x power, whole block | 3% per rail | VDD 2.35%, VSS 3.30% | `scripts/ir_hierarchy.py` on P19 | open |
+| power, power-virus run | | tile 10.69 mW, top 229.0 mW with its tiles | T7 and P19 sign-off | measured |
 | tile utilisation | 56% | 55.9% routed | floorplan check on T7 | met |
-| scan chains | every register but the reset synchronisers on a chain | tile 4 chains of 1,552 and 1,553; top chains 32 to 39 stitched | floorplan check | met at the tile |
-| scan shift simulation | every chain of each final netlist | tile passes; top has no final netlist | `scripts/scan_shift.py` | open at the top |
-| four-state reset simulation | no control output unknown after reset | RTL of both levels and the tile's final netlist pass | `scripts/reset_four_state.py` | open at the top's final netlist |
-| SLVT share | at most 25% per level | tile 2.83% final (T7), top 0.6% placed (P14) | `scripts/slvt_share.py`, placement report | met at the tile |
-| channels between tiles | at most 10 um | 5.67 um (P10 to P17) | floorplan | met |
-| top setup at SS | 0 ps after extraction | +0.07 ps after the tree; -72.4 ps on three endpoints at global route (squash broadcast into tiles 0 to 2) | P15 | open |
-| top hold at FF | 0 ps after extraction | +10.0 ps after the tree and at global route (2,916 hold buffers) | P15 | open until extracted |
-| flat timing and clock skew across the hierarchy | 0 ps; 100 ps | tile alone (T7): setup +3.4 ps, hold +0.9 ps, spread 41.7 ps | `scripts/flat_timing.tcl` | open at the top |
-| static IR drop at 1.25 x power, whole block | 3% per rail | tile alone (T7) 0.43% VDD, 0.41% VSS | `scripts/ir_hierarchy.py` | open at the top |
-| BIST on the final netlist | passes | tile gate simulation only | | open |
+| top floorplan check | every item | 18 of 18 on sign-off's final database | `scripts/check_floorplan.py` on P19 | met |
+| scan chains | every register but the reset synchronisers on a chain | tile 4 chains of 1,552 and 1,553; top 40 chains | floorplan check | met |
+| scan shift simulation | every chain of each final netlist | tile passes; top 17 of 40 chains as routed (23 outputs looped in the written netlist) | `scripts/scan_shift.py` | open at the top |
+| four-state reset simulation | no control output unknown after reset | RTL of both levels and both final netlists pass | `scripts/reset_four_state.py` | met |
+| SLVT share | at most 25% per level | tile 2.83%, top 3.44% | `scripts/slvt_share.py` on T7 and P19 | met |
+| channels between tiles | at most 10 um | 5.67 um | floorplan | met |
+| flat timing and clock skew across the hierarchy | 0 ps; 100 ps | tile alone (T7): setup +3.4 ps, hold +0.9 ps, spread 41.7 ps; top with its tiles (P19 renamed): setup -66.3 ps, hold -33.1 ps at FF (func), removal -388.2 ps (shift), spread 208.0 ps at SS | `scripts/flat_timing.tcl` | open at the top |
 | tile cells | about 24,000 | 25,821 at synthesis (about 24,300 without buffers) | synthesis | met |
-| top cells | 34,000 locked | about 38,600 | synthesis | see below |
+| top cells | 34,000 locked | 39,095 at synthesis | P19 sign-off | see below |
 
-The top's own logic counts about 38,600 cells at synthesis, over the locked figure of
+The top's own logic counts 39,095 cells at synthesis, over the locked figure of
 34,000, which the locked limits call twice the planned 17,000. The drain queues (64
 entries of 89 bits), their multiplexers and the bank registers make up most of it.
 Sign-off's size bar is 1.5 times the locked figure, so the size check passes, but
 the plan's estimate was low; the specification records the recount.
 
-The per-rail IR maps of the tile from run T6 are in `doc/figures/ir/`, written by
-`scripts/ir_maps.py` from that sign-off run's `ir` output. They are the maps from
-before any hot-spot work; the top's maps need a routed top.
+The per-rail IR maps of both levels are in `doc/figures/ir/`, written by
+`scripts/ir_maps.py` from the sign-off runs' `ir` output (tile: run T6; top: run P19).
+They are the maps from before any hot-spot work.
 
 ## Open items
 
-The misses stand in `signoff/pending` with their figures:
+The misses stand in `signoff/pending` with their figures and causes:
 
-- The top is not routed (`runs/top_route.rst`). Detailed routing of runs P12 and P15
-  stopped with 70 DRT-0255 errors at the register files' pins. The cause was found in
-  P15: the register files stood on the row grid alone, so no M4 track passed through
-  their 24 nm pins (DRT-0419 on all 3,360). The floorplan now puts them on the 2.16 um
-  grid of rows and tracks; run P18's placement has all 3,360 pins on tracks.
-- Setup missed by 72.4 ps at global route (P15) on the lowest bit of the squash
-  broadcast into tiles 0 to 2: one register in band 4 drove all eight tiles over
-  about 340 um of wire. Each tile now has its own copy of the commit and squash
-  registers (commit 860095c); run P18 placed with setup met, but the long wire now
-  runs from the pins to the copies, and global route repair started at -114.5 ps on
-  those paths. Repair does not buffer these 340 um wires well (segments of about
-  110 um with 250 ps slews in P15).
-- The register files are clocked 36 to 57 ps ahead of their bank registers in trial
-  P16, but bank 0's only 12 to 22 ps, since its driver joins a tree net later than
-  its target.
-- With no routed top, the top's sign-off run, flat timing and skew across the
-  hierarchy, the IR drop from the bumps, the scan shift and four-state simulations of
-  the top's final netlist and BIST on it have not run.
-- RTL freeze is not declared: the top's results may still call for an RTL change.
-  Coverage (90% of lines and branches) runs in CI through signoff's coverage check at
-  both levels.
+- Scan outputs in the written netlist: `flow/scan_repeaters.tcl` moved each scan
+  output port to its last repeater's net and left the old net with the port's name,
+  so the netlist written from P19 gave both nets one name and 23 scan outputs became
+  loops. That failed structure, equiv, rtl, the top's scan shift and its flat timing
+  in P19's full run; the layout is unaffected. The script is fixed for the next run;
+  on P19's database `flow/tourmalet_lsu/rename_port_nets.tcl` renamed the nets, after
+  which equiv, rtl, structure and crossings pass in `--only` runs
+  (`runs/top_route.rst`). The full run has not been repeated on it.
+- Clock arrivals across the hierarchy spread 208.0 ps at SS (limit 100 ps); the tile
+  alone spreads 41.7 ps.
+- Top setup -67.0 ps at SS: a drain queue's head stamp into a clock gate's enable,
+  after the threshold ECO.
+- Top hold -20.0 ps at FF on read-crossbar data into the tiles: the tile's view asks
+  121 ps of hold at `xb_rd_data`; the tile pads only its column inputs.
+- Shift-mode removal -392.9 ps from `presetn` and `rst_n` into the reset
+  synchronisers.
+- Slew up to 872 ps on the inputs of the per-tile command copies (about 340 um of
+  wire): the flow's repair has no wire-length bound.
+- Clock slew 115.5 ps at TT on 65 clock pins; port skew 68.8 ps at one port register.
+- IR: VSS 2.31% inside the top (limit 1.9%) and 3.30% at 1.25 times power across the
+  hierarchy (limit 3%), at the register files, whose VSS pins drop 12 to 16 mV
+  against 4 to 8 mV in the logic beside them.
+- `make signoff` has not been run end to end in one command; this state's stages ran
+  one by one from an empty build folder, as `runs/` records. RTL freeze is not
+  declared.
 - Three top mutants and four tile mutants survived the last mutant runs that were
   read in full. Each changes behaviour that the interface leaves free (read data of
   an APB write, `ctl_mis_iter` while `ctl_mis_valid` is low, a reset with `test_mode`
