@@ -343,3 +343,8 @@ functional mode inside tile 3 (``u_return_pipe.bank_data_q[36]``, behind the
 ``xb_rd_data`` pin where the tile's view read -20.0 ps); removal -388.2 ps (SS) and
 -269.4 ps (FF) in shift mode at the reset synchronisers; the clock's arrivals over the
 top's and the tiles' registers spread 208.0 ps at SS and 155.2 ps at FF.
+
+``scripts/scan_shift.py`` on the renamed netlist (with the tile's final netlist in each
+of the eight tiles)::
+
+    PASS scan_shift tourmalet_lsu: 40 chains, 58523 flops, lengths 78 to 1553, 1873 shift cycles (1343 s)

@@ -55,7 +55,7 @@ otherwise; `runs/signoff.csv` holds both runs' figures. The run table is
 | tile utilisation | 56% | 55.9% routed | floorplan check on T7 | met |
 | top floorplan check | every item | 18 of 18 on sign-off's final database | `scripts/check_floorplan.py` on P19 | met |
 | scan chains | every register but the reset synchronisers on a chain | tile 4 chains of 1,552 and 1,553; top 40 chains | floorplan check | met |
-| scan shift simulation | every chain of each final netlist | tile passes; top 17 of 40 chains as routed (23 outputs looped in the written netlist) | `scripts/scan_shift.py` | open at the top |
+| scan shift simulation | every chain of each final netlist | tile passes (4 chains); top passes on P19's renamed netlist (40 chains, 58,523 flops with the tiles'), 17 of 40 on the netlist as first written | `scripts/scan_shift.py` | met |
 | four-state reset simulation | no control output unknown after reset | RTL of both levels and both final netlists pass | `scripts/reset_four_state.py` | met |
 | SLVT share | at most 25% per level | tile 2.83%, top 3.44% | `scripts/slvt_share.py` on T7 and P19 | met |
 | channels between tiles | at most 10 um | 5.67 um | floorplan | met |
