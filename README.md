@@ -83,8 +83,8 @@ The misses stand in `signoff/pending` with their figures and causes:
   loops. That failed structure, equiv, rtl, the top's scan shift and its flat timing
   in P19's full run; the layout is unaffected. The script is fixed for the next run;
   on P19's database `flow/tourmalet_lsu/rename_port_nets.tcl` renamed the nets, after
-  which equiv, rtl, structure and crossings pass in `--only` runs
-  (`runs/top_route.rst`). The full run has not been repeated on it.
+  which equiv, rtl, structure and crossings pass in `--only` runs and the top's scan
+  shift passes (`runs/top_route.rst`). The full run has not been repeated on it.
 - Clock arrivals across the hierarchy spread 208.0 ps at SS (limit 100 ps); the tile
   alone spreads 41.7 ps.
 - Top setup -67.0 ps at SS: a drain queue's head stamp into a clock gate's enable,
