@@ -63,6 +63,9 @@ if {$sdc_mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
   # Shift mode bypasses the reset synchronisers, so every flop but theirs is on a chain.
   set_case_analysis 1 [get_ports test_mode]
+  # The tester holds both resets released while it shifts. Without this, shift mode
+  # would time each reset into the other clock's synchroniser as a synchronous input.
+  set_case_analysis 1 [get_ports {rst_n presetn}]
 }
 
 # Port loads
@@ -169,8 +172,8 @@ if {$sdc_mode eq "shift"} {
 }
 
 # Resets
-# Each reset counts from its own clock's arrival. In shift mode the synchronisers are
-# bypassed, so the resets are ordinary inputs with 5 ns.
+# Each reset counts from its own clock's arrival. Shift mode holds both released, and
+# gives them the 5 ns of its other ports.
 if {$sdc_mode eq "shift"} {
   set reset_budget 5000
 } else {

@@ -95,7 +95,9 @@ Power
 
 The block has two supply nets, ``VDD`` and ``VSS``. Each rail has bumps at
 50 um pitch over the whole die, the macro column included, each a 16 um pad on
-the block's top M9 straps (about 40 per rail, estimate). Connect every pad to
+the block's top M9 straps. The columns stand 50 um apart, counted west from the
+macro column, with VDD and VSS alternating 25 um apart in each (52 bumps per
+rail). Connect every pad to
 the chip's bump of the same net.
 
 The specification's IR limit is 3% per rail at 1.25 times the power-virus

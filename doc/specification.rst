@@ -305,8 +305,9 @@ runs the top-logic column, which carries the north-south crossbar buses, the
 drain switch at mid-height and the APB and BIST logic. The macro column sits
 at the east edge, sixteen macros stacked north-south in R0 so that their pins
 face the top logic, and the two macros of bank ``k`` sit beside tile ``k``.
-A strip of about 5 um between the die's west edge and the tiles carries the
-pin connections and the commit and squash broadcast.
+A strip of about 10 um between the die's west edge and the tiles carries a
+buffer for every column port and the commit and squash broadcast. Its rows
+end 5 um short of the tiles, as every macro's do.
 
 .. list-table:: Planned outline (estimate until the first placed run)
    :header-rows: 1
@@ -375,8 +376,9 @@ The tile has M1 and M2 follow-pin rails, M5 and M6 straps, and its supply pins
 on M6. It routes signals on M1 to M6. The top adds M7 straps over the whole
 die, which connect to the tile pins and to the macro grids (M5 over the
 macros' M4 pins), and M8 and M9 straps fed from bumps. Each rail has its bumps
-at 50 um pitch over the whole die, the macro column included, about 40 per rail
-(estimate). Each bump is a 16 um pad, and the IR analysis feeds each rail at
+at 50 um pitch over the whole die, the macro column included. The bump columns
+stand 50 um apart, counted west from the macro column, and VDD and VSS alternate
+25 um apart in each column, which gives 52 bumps per rail. Each bump is a 16 um pad, and the IR analysis feeds each rail at
 the M9 strap points under each pad. The top routes signals on M1 to M7.
 
 The specification's IR limit is 3% per rail at 1.25 times the power-virus
@@ -422,7 +424,7 @@ A 70 um tile and a 10 um channel give 80 um, which leaves 12.8 um per row for
 macro halos. Eight rows with seven channels take 8 x 70 + 7 x 10 = 630 um, and
 5 um edge margins give a die height of 640 um.
 
-The die width is about 5 + 105 + 45 + 15 = 170 um (west strip, tile, top-logic
+The die width is about 10 + 105 + 45 + 15 = 175 um (west strip, tile, top-logic
 column, macro with halo and edge margin). The top-logic column is sized by its
 north-south wires. At mid-height about 96 request wires, 512 read-data wires,
 about 360 drain wires from one half of the tiles and about 550 bank write

@@ -20,6 +20,10 @@ MACRO_HALO_UM = 1.0
 # router no way out of them (run P12), so the west side keeps 5 um free of rows, as
 # MACRO_ROWS_HALO_X in the top's settings does.
 MACRO_PIN_HALO_UM = 5.0
+# The top buffers each column port between its pin and its tile. The tiles stand back
+# from the west edge by the 5 um row halo of every macro plus 2.56 um of rows for those
+# buffers. With no rows there (run P19), the ports met the tiles' pins unbuffered.
+PORT_BUFFER_UM = 7.56
 TOP_LOGIC_UTILISATION = 0.45
 TOP_LOGIC_MIN_WIDTH_UM = 40.0
 
@@ -287,14 +291,14 @@ def top_floorplan(db, block, directory):
     die_height = snap_up(2 * TOP_MARGIN_UM + 8 * pitch - channel, ROW_UM)
     logic_width = max(TOP_LOGIC_MIN_WIDTH_UM, area / TOP_LOGIC_UTILISATION / die_height)
     logic_width = snap_up(logic_width, SITE_UM)
-    die_width = snap_up(2 * TOP_MARGIN_UM + tile_width + logic_width + macro_width
-                        + MACRO_HALO_UM + MACRO_PIN_HALO_UM, SITE_UM)
+    die_width = snap_up(2 * TOP_MARGIN_UM + PORT_BUFFER_UM + tile_width + logic_width
+                        + macro_width + MACRO_HALO_UM + MACRO_PIN_HALO_UM, SITE_UM)
     die = (0.0, 0.0, die_width, die_height)
     core = (TOP_MARGIN_UM, TOP_MARGIN_UM, die_width - TOP_MARGIN_UM, die_height - TOP_MARGIN_UM)
 
     # tiles on the west, tile 0 at the south
     lines = ["# tiles", "set block [ord::get_db_block]", "set dbu [$block getDbUnitsPerMicron]"]
-    tile_x = TOP_MARGIN_UM
+    tile_x = TOP_MARGIN_UM + PORT_BUFFER_UM
     tile_y = {}
     for column in range(8):
         tile_y[column] = TOP_MARGIN_UM + column * pitch
@@ -353,7 +357,7 @@ def top_floorplan(db, block, directory):
 
     # APB, reset, scan and test on the south, under the top-logic column
     south = ordered_pins(buses, TOP_SOUTH, "south")
-    logic_low = TOP_MARGIN_UM + tile_width + 2 * MACRO_HALO_UM
+    logic_low = tile_x + tile_width + 2 * MACRO_HALO_UM
     logic_high = macro_x - MACRO_PIN_HALO_UM
     xs = edge_positions(len(south), logic_low, logic_high, M5_PITCH_UM, M5_OFFSET_UM)
     for name, x in zip(reversed(south), xs):

@@ -63,9 +63,17 @@ set port_box [$clock_port getBBox]
 set entry [::top_clock_buffer clk_trunk_entry $trunk_master $clock_net \
   [expr {[$port_box xMin] / double($dbu) - 4.0}] [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]]
 
+# Split the clock at the middle of the trunk
+# The pin stands at mid-die, not at the trunk's middle. Fed from the entry buffer
+# directly, the two halves took unequal repeaters from repair and the southern tiles
+# were clocked about 50 ps after the northern ones at FF (run P19).
+set root_y [expr {([lindex $tap_y 0] + [lindex $tap_y end]) / 2.0}]
+set root [::top_clock_buffer clk_trunk_root $trunk_master $entry $trunk_x $root_y]
+
 # Each level halves the span, down to one tap per row
-set level_nets [list $entry]
-set level_y [list [expr {([lindex $tap_y 0] + [lindex $tap_y end]) / 2.0}]]
+# The first level's buffers stand about 170 um from the root, so each gets a repeater
+# halfway, placed here so that both halves match.
+set level_nets [list $root]
 set spans [list $tap_y]
 set depth 0
 while {[llength [lindex $spans 0]] > 1} {
@@ -76,7 +84,12 @@ while {[llength [lindex $spans 0]] > 1} {
     foreach part [list [lrange $span 0 [expr {$half - 1}]] [lrange $span $half end]] {
       set y [expr {([lindex $part 0] + [lindex $part end]) / 2.0}]
       set name clk_trunk_${depth}_[llength $next_nets]
-      lappend next_nets [::top_clock_buffer $name $trunk_master $net $trunk_x $y]
+      set input $net
+      if {$depth == 0} {
+        set input [::top_clock_buffer clk_trunk_repeater_[llength $next_nets] $trunk_master $net \
+          $trunk_x [expr {($root_y + $y) / 2.0}]]
+      }
+      lappend next_nets [::top_clock_buffer $name $trunk_master $input $trunk_x $y]
       lappend next_spans $part
     }
   }

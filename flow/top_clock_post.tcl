@@ -356,9 +356,10 @@ estimate_parasitics -placement
 # The target is the mean arrival of the tree's registers within 40 um of the gate, so
 # that its own registers are clocked with their neighbours and its enable sees the
 # latest clock that allows it.
-# ICGx1 drove its nine registers with a 94 ps slew in a trial; ICGx3 drives them.
+# ICGx1 drove its nine registers with a 94 ps slew in a trial, and ICGx3 still broke
+# the 60 ps clock slew limit at TT on 65 pins (run P19), so ICGx5 drives them.
 set gate_summary {}
-set gate_master [$db findMaster ICGx3_ASAP7_75t_R]
+set gate_master [$db findMaster ICGx5_ASAP7_75t_R]
 foreach inst_name $::top_clock_gate_pins {
   set gate [$block findInst $inst_name]
   $gate swapMaster $gate_master

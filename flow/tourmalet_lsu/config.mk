@@ -51,11 +51,13 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Placement
-# Pass-through column ports stay unbuffered; chains are stitched by location once the
-# flops are placed.
-export PRE_GLOBAL_PLACE_TCL = $(LSU_ROOT)/flow/tourmalet_lsu/port_nets.tcl
+# Every port gets a buffer, the column ports' in the rows between the west edge and the
+# tiles. Chains are stitched by location once the flops are placed.
 export POST_GLOBAL_PLACE_TCL = $(LSU_ROOT)/flow/scan_stitch.tcl
 export PLACE_DENSITY = 0.55
+export PRE_RESIZE_TCL = $(LSU_ROOT)/flow/tourmalet_lsu/repair_design.tcl
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 export POST_RESIZE_TCL = $(LSU_ROOT)/flow/scan_repeaters.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(LSU_ROOT)/flow/tourmalet_lsu/place_repair.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(LSU_ROOT)/flow/report_place.tcl

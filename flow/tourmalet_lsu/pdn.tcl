@@ -41,10 +41,13 @@ define_pdn_grid -name tiles -voltage_domains CORE -macro -cells lsu_tile -halo {
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Register files get M5 straps over their M4 pins, joined to the M7 straps
+# Each register file draws 1.5 mW from 8 um of width. At the top-logic column's pitches
+# its pins read 12 to 16 mV on VSS against 4 to 8 mV for the logic beside them (run
+# P19), so the macro grid has twice their straps and vias.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells fakeregfile_128x64 \
   -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
-add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.5
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.34 0.08}

@@ -8,8 +8,12 @@ export PRE_CTS_TCL = $(LSU_ROOT)/flow/top_clock.tcl
 export LSU_TILE_LATENCY = $(TILE_VIEWS)/lsu_tile_slow.latency
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LSU_ROOT)/flow/top_clock_post.tcl
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
+
+# Global routing
+# Design repair after global routing keeps the placement's wire-length bound.
+export PRE_GLOBAL_ROUTE_TCL = $(LSU_ROOT)/flow/tourmalet_lsu/repair_design.tcl
 
 # Threshold-voltage ECO on the routed top
 # The top's paths behind the drain arbiter run about 25 cells deep, mostly LVT, and
