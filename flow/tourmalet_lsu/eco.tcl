@@ -1,8 +1,8 @@
 # Timing and electrical ECO on the routed top
 
 # Repairs the routed database against its extracted parasitics: slew and capacitance
-# first, then setup and hold. Only new and resized cells move, and only
-# their nets are routed again. Detailed routing moved the clock trunk's arrivals by up
+# first, then setup and hold. Only new and resized cells and misplaced clock buffers
+# move, and only their nets are routed again. Detailed routing moved the clock trunk's arrivals by up
 # to 35 ps from the estimate that the repair after global routing used (run P19: hold
 # at tile 3's read-crossbar inputs went from +10 ps to -25 ps at FF), which only a
 # repair on the routed database sees. ECO_HOLD_MARGIN and ECO_SETUP_MARGIN are in ps.
@@ -23,6 +23,73 @@ if {[info exists ::env(NUM_CORES)]} {
   set_thread_count $::env(NUM_CORES)
 }
 
+# Take out the fillers and open an incremental global route
+remove_fillers
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Move clock buffers that stand far from their loads
+# Legalisation after the tree can carry a tree buffer far from the loads it drives. In
+# run P20 one band-0 buffer stood at the west edge, 140 um from its four loads in the
+# top-logic column, and added 270 ps at FF to 40 registers. Each such buffer goes to its
+# loads' centre. Only the tree builder's buffers with two loads or more are moved: the
+# trunk script places its own, and repair's repeaters on long clock wires stand apart
+# from their loads on purpose.
+set moved {}
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match clkbuf_* $name] || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  set net [$output getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $output} {
+      set box [[$iterm getInst] getBBox]
+      lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  if {[llength $points] < 2} {
+    continue
+  }
+  set x 0
+  set y 0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  set x [expr {$x / [llength $points]}]
+  set y [expr {$y / [llength $points]}]
+  set spread 0
+  foreach point $points {
+    set spread [expr {max($spread, abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y))}]
+  }
+  set box [$inst getBBox]
+  set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+  if {$distance > 50 * $dbu && $spread < $distance / 2} {
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    lappend moved $inst
+    puts "eco: moved $name [format %.1f [expr {$distance / double($dbu)}]] um to its [llength $points] loads"
+  }
+}
+puts "eco: [llength $moved] clock buffers moved"
+
+# Unroute the moved buffers' nets
+# They go unextracted below, which on their now short wires costs little.
+foreach inst $moved {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
 # Extract the routed database and read it for every corner
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -30,7 +97,7 @@ write_spef $::env(RESULTS_DIR)/6_eco_input.spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_input.spef
 }
-puts "eco: before repair"
+puts "eco: before repair, clock buffers moved"
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
@@ -41,10 +108,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Take out the fillers and open an incremental global route
-remove_fillers
-global_route -start_incremental
-set_dont_use $::env(DONT_USE_CELLS)
 
 # Repair slew and capacitance, then setup, then hold
 # Only misses are repaired here. With the placement's wire-length bound and a 15 ps hold
@@ -63,6 +126,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [llength $changed] cells new or resized"
+lappend changed {*}$moved
 
 # Legalise only the changed cells
 # Every other placed cell is locked for the legaliser, then released again.
