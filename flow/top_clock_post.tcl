@@ -132,6 +132,10 @@ for {set row 0} {$row < 8} {incr row} {
 }
 
 # Collect the tree's nets and register pins below the bands
+# Registers behind clock gates count towards the means, but only nets ahead of every
+# gate may feed a register file or a held gate. Run P20 took a gated net for both (a
+# register file clocked through a BIST gate, and a drain queue's head gate through an
+# entry's gate), which equivalence checking caught.
 set tree_nets {}
 set register_pins {}
 for {set row 0} {$row < 8} {incr row} {
@@ -139,14 +143,16 @@ for {set row 0} {$row < 8} {incr row} {
   if {$band == "NULL"} {
     continue
   }
-  set nets [list [[$band findITerm Y] getNet]]
+  set nets [list [list [[$band findITerm Y] getNet] 0]]
   while {[llength $nets]} {
-    set net [lindex $nets 0]
+    lassign [lindex $nets 0] net gated
     set nets [lrange $nets 1 end]
     if {$net == "NULL"} {
       continue
     }
-    lappend tree_nets $net
+    if {!$gated} {
+      lappend tree_nets $net
+    }
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
@@ -154,9 +160,9 @@ for {set row 0} {$row < 8} {incr row} {
       set inst [$iterm getInst]
       set name [[$inst getMaster] getName]
       if {[regexp {^(BUF|HB)} $name]} {
-        lappend nets [[$inst findITerm Y] getNet]
+        lappend nets [list [[$inst findITerm Y] getNet] $gated]
       } elseif {[string match ICG* $name]} {
-        lappend nets [[$inst findITerm GCLK] getNet]
+        lappend nets [list [[$inst findITerm GCLK] getNet] 1]
       } elseif {![[$inst getMaster] isBlock]} {
         lappend register_pins $iterm
       }
