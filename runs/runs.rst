@@ -318,3 +318,14 @@ that decided something.
      - 0 (detailed route), drc passes
      - 7,175.5 (top cells only)
      - ``top_route.rst``
+   * - P20
+     - 295ee61
+     - tourmalet_lsu
+     - GDS and a full sign-off run (SIGNOFF FAIL)
+     - -11.2 signed off (SS, after the threshold ECO); -2.1 at global route
+     - -0.020 signed off (5 endpoints)
+     - -12.5 signed off (FF; -18.7 at SS)
+     - 0
+     - 0 (detailed route), drc passes
+     - 7,805.8 (top cells only)
+     - ``top_route.rst``

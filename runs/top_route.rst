@@ -348,3 +348,93 @@ top's and the tiles' registers spread 208.0 ps at SS and 155.2 ps at FF.
 of the eight tiles)::
 
     PASS scan_shift tourmalet_lsu: 40 chains, 58523 flops, lengths 78 to 1553, 1873 shift cycles (1343 s)
+
+P20: port buffers, a symmetric trunk, bumps over the macros
+-----------------------------------------------------------
+
+P20 takes the top from its floorplan on commit 295ee61 with every fix that P19's
+sign-off run pointed to. The tile was not run again: ``flow/floorplan.py`` changed only
+in its top part, and the tile floorplan it writes is byte for byte the one of T7
+(``floorplan.tcl`` and ``floorplan.mk`` compared), so the run was started with ``make -f
+flow/flow.mk top-route THREADS=8 -o build/lsu_tile/floorplan.stamp``. A make from an
+empty build folder runs the tile again and gets T7's result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason in P19
+   * - the tiles stand 7.56 um from the west edge, with 2.56 um of rows for 1,552
+       column-port buffers (``port_nets.tcl`` removed)
+     - electrical: 1,552 ports met the tiles' pins with no buffer
+   * - a root buffer at the trunk's middle and matched repeaters to its first level
+     - the entry net took unequal repairs; southern tiles clocked about 50 ps late
+   * - held clock gates as ICGx5
+     - clock slew 115.5 ps at TT behind ICGx3
+   * - a 150 um wire-length bound, 20% slew and 10% capacitance margins on every
+       design repair (``flow/tourmalet_lsu/repair_design.tcl``)
+     - 872 ps of slew on the command broadcast after routing
+   * - hold margin 15 ps
+     - hold -20.0 ps at FF into tile 3
+   * - twice the macro grid's M5 and M6 straps
+     - register files' VSS pins at 12 to 16 mV
+   * - bump columns counted from the macro column, rails alternating in each
+     - VSS had no bump over the macro column
+   * - shift mode holds ``rst_n`` and ``presetn`` released
+     - removal -392.9 ps at the reset synchronisers in shift mode
+
+The bump plan and the shift-mode constraint were first judged on P19's layout with
+``--only`` runs of their own: VSS drop fell from 2.31% to 1.96% (VDD 1.43%), and shift
+mode lost its removal misses (``--only sdc,constrained,exceptions,crossings`` passes).
+
+Placement took 10 minutes, the tree and its repair 1 h 8 min, global routing 28 min
+with no overflow (937 mm of wire against P19's 810), detailed routing 1 h 24 min
+(peak 29 GB; violations per pass 21,452, 3,389, 2,788, 141, 13, 0). The trunk now
+clocks all eight tiles within 7 ps of each other (627 to 634 ps at SS after the
+tree). The tree's repair left hold at -174 ps (u_reset_ctrl.core_rst_n/SI): a band-0
+tree buffer stands at the west edge, 159 um from its four loads in the top-logic
+column, and puts about 270 ps on 40 registers at FF. Repair after global routing
+closed hold on estimated parasitics (+15 ps margin, 502 buffers) and left setup at
+-2.1 ps. The final report read setup -47.5 ps; the threshold ECO swapped 952 cells
+and left -11.2 ps.
+
+``signoff run signoff/tourmalet_lsu.toml -j 6 --record`` on P20 before any ECO, with
+the bump points written from its routed database (52 per rail), 55 min::
+
+    SIGNOFF FAIL tourmalet_lsu (not signed off): 21 passed; failed: gatesim, equiv, rtl, power; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+    figures: ... die_area_um2=1.2287e+05 core_area_um2=1.1919e+05 cell_area_um2=7805.8 wire_length_um=8.3309e+05 period_ns=1.176 setup_slack_ns=-0.011224 hold_slack_ns=-0.018716 timed_endpoints=44882 ...
+
+Passed: design, structure, crossings, bench (16 of 16), coverage, mutants, size,
+placement, macros, grid, routing, parasitics, corners, sdc, constrained, exceptions,
+lvs, drc, levels and goals. The misses:
+
+- slack: setup -11.2 ps at SS on 5 endpoints (was -67.0 ps on 24); hold -18.7 ps at
+  SS and -12.5 ps at FF on 80 to 194 endpoints; no shift-mode removal miss.
+- electrical: every port now has a buffer; slew up to 356 ps on 35 to 45 pins (was
+  872 ps on 81).
+- clocks: clock slew 291 ps at TT on 90 pins, at the command copies in the channels
+  between tiles; port skew 81.6 ps on 37 of 158 port registers.
+- equiv, rtl, gatesim: two register files and the drain queues' head registers are
+  clocked through foreign clock gates. ``flow/top_clock_post.tcl`` joined them to the
+  tree net nearest their target arrival, and that could be a gated net (a BIST gate,
+  a queue entry's gate). The final netlist then fails every bench run; the
+  synthesised netlist passes all of them. ir has no figure, since its workload fails
+  on the final netlist. The script now offers only nets ahead of every gate (commit
+  9e39317); this needs a new tree build.
+
+An ECO trial on a copy of P20 (``flow/tourmalet_lsu/eco.tcl``, 6 threads) moved the
+eight misplaced tree buffers, read setup -13.9 ps and hold -37.3 ps on the extracted
+layout in the flow's own mode, and changed 551 cells (1,047 nets to route). It was
+killed by the kernel for memory in its detailed routing, beside the sign-off run, with
+20,157 violations at a fifth of the first pass, so it gave no result.
+
+The project's scripts on P20: ``check_floorplan.py`` passes 18 of 18 (tiles at x 9.72
+um); ``slvt_share.py`` gives the top 4.04%; ``scan_shift.py`` passes on the final
+netlist (40 chains, 58,523 flops, 26 min); ``reset_four_state.py --netlist`` passes;
+``ir_hierarchy.py`` was not run, as sign-off wrote no IR output. ``flat_timing.tcl``::
+
+    FLAT TIMING FAIL (top): worst setup -11.8 ps, worst hold -19.2 ps, clock spread 216.7 ps (limit 100)
+
+No miss lies inside a tile: the hold miss that P19 had behind tile 3's ``xb_rd_data``
+pins is gone with the symmetric trunk. The spread comes from the registers behind the
+misplaced tree buffers (216.7 ps at SS, 176.7 ps at FF).

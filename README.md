@@ -13,25 +13,27 @@ and a March C- memory BIST. Every load returns 8 cycles after it is presented.
 
 The picture is the routed tile of run T7, drawn by the flow's final report and scaled
 with ImageMagick. West is left: requests come in on the west edge, and the bank side
-is on the east edge. The routed top of run P19 is in
-`doc/figures/tourmalet_lsu_routed.png` (the flow's final routing picture, 287 by 1,026
-pixels): the eight tiles stacked on the west, the top logic's routing in the middle
-column and the sixteen register files on the east edge.
+is on the east edge. The routed top of run P20 is in
+`doc/figures/tourmalet_lsu_routed.png` (the flow's final routing picture, 299 by 1,027
+pixels): the eight tiles stacked on the west behind the strip of column-port buffers,
+the top logic's routing in the middle column and the sixteen register files on the
+east edge.
 
 **State: not signed off.** `lsu_tile` gives `SIGNOFF PASS` (run T7 with its
-threshold-voltage ECO, commit 9c2d10b; rebuilt on this machine from an empty build
-folder with the same figures). `tourmalet_lsu` is routed and has had its first full
-sign-off run (run P19, the flow of commit 58f3fb8): `SIGNOFF FAIL`, 21 checks passed
-(DRC, LVS, gate simulation with BIST on the final netlist, bench, coverage, mutants
-among them), six failed and two open. Setup misses by 67.0 ps and hold by 20.0 ps
-(FF) and by 392.9 ps of removal in shift mode; the misses and their causes are in
-`signoff/pending` and `runs/top_route.rst`. RTL freeze is not declared.
+threshold-voltage ECO, commit 9c2d10b; rebuilt from an empty build folder with the same
+figures). `tourmalet_lsu` run P20 (the flow of commit 295ee61) is routed and has had a
+full sign-off run: `SIGNOFF FAIL`. Setup is at -11.2 ps and hold at -18.7 ps, every port
+is buffered and shift mode has no removal miss, but two register files and the drain
+queues' head registers are clocked through foreign clock gates, so the final netlist
+fails equivalence and every gate-level bench run. The flow is fixed (commit 9e39317)
+and needs a new tree build. The misses and their causes are in `signoff/pending` and
+`runs/top_route.rst`. The RTL is frozen at commit 860095c (see below).
 
 ## Targets and results
 
 Tile figures are from `signoff run signoff/lsu_tile.toml` on run T7 after its ECO
 (`runs/tile_signoff.rst`). Top figures are from `signoff run
-signoff/tourmalet_lsu.toml` on run P19 (`runs/top_route.rst`) unless the row says
+signoff/tourmalet_lsu.toml` on run P20 (`runs/top_route.rst`) unless the row says
 otherwise; `runs/signoff.csv` holds both runs' figures. The run table is
 `runs/runs.rst`.
 
@@ -39,29 +41,29 @@ otherwise; `runs/signoff.csv` holds both runs' figures. The run table is
 |---|---|---|---|---|
 | throughput | 8 loads and 8 stores per cycle | 8.0 and 8.0 | bench, `+test=virus` | met |
 | load latency | at most 9 cycles, equal for every load | 8 in every run | bench | met |
-| bench on RTL | all runs pass | 16 of 16 at the top, 15 of 15 at the tile | T7 and P19 sign-off | met |
+| bench on RTL | all runs pass | 16 of 16 at the top, 15 of 15 at the tile | T7 and P20 sign-off | met |
 | tile sign-off | `SIGNOFF PASS` | PASS, 26 checks | T7 | met |
 | tile setup and hold, SS and FF, both modes | 0 ps | setup +3.4 ps, hold +0.9 ps | T7 sign-off | met |
-| top sign-off | `SIGNOFF PASS` | FAIL: 21 passed; equiv, rtl, crossings, ir, clocks, electrical failed; structure and slack open. After the net rename and the crossing entries, equiv, rtl, structure and crossings pass in `--only` runs; slack, ir, clocks and electrical remain | P19 | open |
-| top setup at SS | 0 ps | -67.0 ps, 24 endpoints (drain queue head stamp into a clock gate's enable) | P19 sign-off | open |
-| top hold, both modes | 0 ps | -20.0 ps at FF (read-crossbar data into tile 3), -6.0 ps at TT; removal -392.9 ps in shift mode (reset ports) | P19 sign-off | open |
-| gate simulation | every run on both netlists, four starts | tile 24 of 24, top 24 of 24 (BIST runs on the final netlist) | T7 and P19 sign-off | met |
-| coverage | 90% of lines and branches | tile 100% and 98.5%; top passes | T7 and P19 sign-off | met |
-| mutants | 26 of 30, 14 of 20 control | tile 29 of 30, 17 of 20 control; top passes | T7 and P19 sign-off | met |
-| DRC and LVS | no error beyond a stock block's | tile and top pass (metal traced to pins) | T7 and P19 sign-off | met |
-| static IR drop inside a level | 1.9% at measured power (top), 0.5% (tile) | tile 0.35% VDD, 0.33% VSS; top VDD passes, VSS 2.31% at a register file | T7 and P19 sign-off | open at the top |
+| top sign-off | `SIGNOFF PASS` | FAIL: 21 passed; gatesim, equiv, rtl and power failed (register files and drain queue heads clocked through foreign clock gates); ir, slack, clocks and electrical open | P20 | open |
+| top setup at SS | 0 ps | -11.2 ps, 5 endpoints (drain queue head stamps into bank write data); P19 -67.0 ps | P20 sign-off | open |
+| top hold, both modes | 0 ps | -18.7 ps at SS, -12.5 ps at FF (drain queue entries); no removal miss in shift mode | P20 sign-off | open |
+| gate simulation | every run on both netlists, four starts | tile 24 of 24; top 12 of 24, every run on the final netlist fails (P19: 24 of 24) | T7 and P20 sign-off | open at the top |
+| coverage | 90% of lines and branches | tile 100% and 98.5%; top passes | T7 and P20 sign-off | met |
+| mutants | 26 of 30, 14 of 20 control | tile 29 of 30, 17 of 20 control; top passes | T7 and P20 sign-off | met |
+| DRC and LVS | no error beyond a stock block's | tile and top pass (metal traced to pins) | T7 and P20 sign-off | met |
+| static IR drop inside a level | 1.9% at measured power (top), 0.5% (tile) | tile 0.35% VDD, 0.33% VSS; top not computed on P20 (its workload fails on the final netlist); on P19's layout with the new bump plan VDD 1.43%, VSS 1.96% | T7 sign-off, P19 `--only ir` | open at the top |
 | static IR drop at 1.25 x power, whole block | 3% per rail | VDD 2.35%, VSS 3.30% | `scripts/ir_hierarchy.py` on P19 | open |
-| power, power-virus run | | tile 10.69 mW, top 229.0 mW with its tiles | T7 and P19 sign-off | measured |
+| power, power-virus run | | tile 10.69 mW, top 229.0 mW with its tiles (P19; no figure on P20) | T7 and P19 sign-off | measured |
 | tile utilisation | 56% | 55.9% routed | floorplan check on T7 | met |
-| top floorplan check | every item | 18 of 18 on sign-off's final database | `scripts/check_floorplan.py` on P19 | met |
+| top floorplan check | every item | 18 of 18 on sign-off's final database | `scripts/check_floorplan.py` on P20 | met |
 | scan chains | every register but the reset synchronisers on a chain | tile 4 chains of 1,552 and 1,553; top 40 chains | floorplan check | met |
-| scan shift simulation | every chain of each final netlist | tile passes (4 chains); top passes on P19's renamed netlist (40 chains, 58,523 flops with the tiles'), 17 of 40 on the netlist as first written | `scripts/scan_shift.py` | met |
+| scan shift simulation | every chain of each final netlist | tile passes (4 chains); top passes on P20's final netlist (40 chains, 58,523 flops with the tiles') | `scripts/scan_shift.py` | met |
 | four-state reset simulation | no control output unknown after reset | RTL of both levels and both final netlists pass | `scripts/reset_four_state.py` | met |
-| SLVT share | at most 25% per level | tile 2.83%, top 3.44% | `scripts/slvt_share.py` on T7 and P19 | met |
+| SLVT share | at most 25% per level | tile 2.83%, top 4.04% | `scripts/slvt_share.py` on T7 and P20 | met |
 | channels between tiles | at most 10 um | 5.67 um | floorplan | met |
-| flat timing and clock skew across the hierarchy | 0 ps; 100 ps | tile alone (T7): setup +3.4 ps, hold +0.9 ps, spread 41.7 ps; top with its tiles (P19 renamed): setup -66.3 ps, hold -33.1 ps at FF (func), removal -388.2 ps (shift), spread 208.0 ps at SS | `scripts/flat_timing.tcl` | open at the top |
+| flat timing and clock skew across the hierarchy | 0 ps; 100 ps | tile alone (T7): setup +3.4 ps, hold +0.9 ps, spread 41.7 ps; top with its tiles (P20): setup -11.8 ps, hold -19.2 ps, no miss inside a tile, spread 216.7 ps at SS | `scripts/flat_timing.tcl` | open at the top |
 | tile cells | about 24,000 | 25,821 at synthesis (about 24,300 without buffers) | synthesis | met |
-| top cells | 34,000 locked | 39,095 at synthesis | P19 sign-off | see below |
+| top cells | 34,000 locked | 39,095 at synthesis | P20 sign-off | see below |
 
 The top's own logic counts 39,095 cells at synthesis, over the locked figure of
 34,000, which the locked limits call twice the planned 17,000. The drain queues (64
@@ -77,35 +79,39 @@ They are the maps from before any hot-spot work.
 
 The misses stand in `signoff/pending` with their figures and causes:
 
-- Scan outputs in the written netlist: `flow/scan_repeaters.tcl` moved each scan
-  output port to its last repeater's net and left the old net with the port's name,
-  so the netlist written from P19 gave both nets one name and 23 scan outputs became
-  loops. That failed structure, equiv, rtl, the top's scan shift and its flat timing
-  in P19's full run; the layout is unaffected. The script is fixed for the next run;
-  on P19's database `flow/tourmalet_lsu/rename_port_nets.tcl` renamed the nets, after
-  which equiv, rtl, structure and crossings pass in `--only` runs and the top's scan
-  shift passes (`runs/top_route.rst`). The full run has not been repeated on it.
-- Clock arrivals across the hierarchy spread 208.0 ps at SS (limit 100 ps); the tile
-  alone spreads 41.7 ps.
-- Top setup -67.0 ps at SS: a drain queue's head stamp into a clock gate's enable,
-  after the threshold ECO.
-- Top hold -20.0 ps at FF on read-crossbar data into the tiles: the tile's view asks
-  121 ps of hold at `xb_rd_data`; the tile pads only its column inputs.
-- Shift-mode removal -392.9 ps from `presetn` and `rst_n` into the reset
-  synchronisers.
-- Slew up to 872 ps on the inputs of the per-tile command copies (about 340 um of
-  wire): the flow's repair has no wire-length bound.
-- Clock slew 115.5 ps at TT on 65 clock pins; port skew 68.8 ps at one port register.
-- IR: VSS 2.31% inside the top (limit 1.9%) and 3.30% at 1.25 times power across the
-  hierarchy (limit 3%), at the register files, whose VSS pins drop 12 to 16 mV
-  against 4 to 8 mV in the logic beside them.
-- `make signoff` has not been run end to end in one command; this state's stages ran
-  one by one from an empty build folder, as `runs/` records. RTL freeze is not
-  declared.
+- Clock joins: `flow/top_clock_post.tcl` joined two register files and the drain
+  queues' held head gates to the tree net nearest their target arrival, and in P20
+  that was a gated net (a BIST gate, a queue entry's gate). Equivalence, the RTL
+  comparison and every gate-level bench run on P20's final netlist fail on it, and
+  IR and power have no figure. The script now offers only nets ahead of every gate;
+  the next run must build the tree again (about 3 h 20 min from the tree to GDS).
+- Tree buffers far from their loads: legalisation after the tree left eight tree
+  buffers 54 to 159 um from their loads. The worst puts about 270 ps on 40 top
+  registers at FF. It sets the clock spread across the hierarchy (216.7 ps at SS,
+  limit 100 ps), the clock slew at the command copies (291 ps at TT, limit 60 ps)
+  and probably much of the port skew (81.6 ps, limit 58.8 ps), since the late
+  registers raise the mean that port skew counts from (not yet checked). `make top-eco`
+  (`flow/tourmalet_lsu/eco.tcl`) moves such buffers and repairs slew, setup and hold on
+  the extracted layout. Its trial on a copy of P20 was killed for memory in detailed
+  routing, beside the sign-off run, so it has no result yet. The cause in the tree
+  step itself is not fixed.
+- Top setup -11.2 ps at SS and hold -18.7 ps at SS (-12.5 ps at FF) on P20, and slew
+  up to 356 ps (limit 320 ps) on up to 45 pins.
+- IR: on P19's layout with the new bump plan VSS reads 1.96% (limit 1.9%). P20
+  doubled the macro grid's straps, but its IR was not computed. IR at 1.25 times
+  power across the hierarchy was last measured on P19 (VSS 3.30%, limit 3%).
+- `make signoff` has not been run end to end in one command. This state's stages ran
+  one by one, as `runs/` records. P20 ran without rerunning the tile, whose floorplan
+  output is unchanged by the commit (see `runs/top_route.rst`).
 - Three top mutants and four tile mutants survived the last mutant runs that were
   read in full. Each changes behaviour that the interface leaves free (read data of
   an APB write, `ctl_mis_iter` while `ctl_mis_valid` is low, a reset with `test_mode`
   high) or that no legal stimulus reaches.
+
+The RTL is frozen at commit 860095c: `rtl/` has not changed since, and the runs after
+it (T7, P19, P20) changed only flow, constraints and scripts. On it the bench passes
+16 of 16 runs at the top and 15 of 15 at the tile, coverage and mutants pass at both
+levels, and P19's final netlists passed every gate-level run with BIST.
 
 ## Using the repository
 
@@ -127,7 +133,8 @@ scan targets. Other targets:
 | `make bench` | the bench on the RTL through `signoff` |
 | `make model` | the two Murphi ordering models (outside CI) |
 | `make tile-place`, `make top-place` | synthesis, floorplan, scan and placement with setup repair |
-| `make tile-route`, `make top-route` | clock tree, routing, the tile's threshold ECO and GDS |
+| `make tile-route`, `make top-route` | clock tree, routing, the threshold ECO and GDS |
+| `make top-eco` | slew, setup and hold ECO on the routed top, and its GDS again |
 | `make views` | LEF and slow, fast and typical Liberty views of both levels |
 | `make` | the hand-off views of both levels in `build/handoff/` |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the project's own checks |
