@@ -80,6 +80,11 @@ proc ::top_clock_delay {iterm name} {
 }
 set ::top_clock_delay_master $delay_master
 
+# Move tree buffers that stand far from their loads
+# The legaliser after this script places them on rows near the spot given here.
+source [file join [file dirname [info script]] tourmalet_lsu tree_buffers.tcl]
+estimate_parasitics -placement
+
 # Balance each band against its tile
 set inserted 0
 set summary {}

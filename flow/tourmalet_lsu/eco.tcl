@@ -29,55 +29,8 @@ global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Move clock buffers that stand far from their loads
-# Legalisation after the tree can carry a tree buffer far from the loads it drives. In
-# run P20 one band-0 buffer stood at the west edge, 140 um from its four loads in the
-# top-logic column, and added 270 ps at FF to 40 registers. Each such buffer goes to its
-# loads' centre. Only the tree builder's buffers with two loads or more are moved: the
-# trunk script places its own, and repair's repeaters on long clock wires stand apart
-# from their loads on purpose.
-set moved {}
-set dbu [$block getDbUnitsPerMicron]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![string match clkbuf_* $name] || [$inst getPlacementStatus] ne "PLACED"} {
-    continue
-  }
-  set output [$inst findITerm Y]
-  set net [$output getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set points {}
-  foreach iterm [$net getITerms] {
-    if {$iterm ne $output} {
-      set box [[$iterm getInst] getBBox]
-      lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
-  }
-  if {[llength $points] < 2} {
-    continue
-  }
-  set x 0
-  set y 0
-  foreach point $points {
-    set x [expr {$x + [lindex $point 0]}]
-    set y [expr {$y + [lindex $point 1]}]
-  }
-  set x [expr {$x / [llength $points]}]
-  set y [expr {$y / [llength $points]}]
-  set spread 0
-  foreach point $points {
-    set spread [expr {max($spread, abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y))}]
-  }
-  set box [$inst getBBox]
-  set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
-  if {$distance > 50 * $dbu && $spread < $distance / 2} {
-    $inst setLocation [expr {int($x)}] [expr {int($y)}]
-    lappend moved $inst
-    puts "eco: moved $name [format %.1f [expr {$distance / double($dbu)}]] um to its [llength $points] loads"
-  }
-}
-puts "eco: [llength $moved] clock buffers moved"
+source [file join [file dirname [info script]] tree_buffers.tcl]
+set moved $::tree_buffers_moved
 
 # Unroute the moved buffers' nets
 # They go unextracted below, which on their now short wires costs little.

@@ -85,8 +85,9 @@ The misses stand in `signoff/pending` with their figures and causes:
   comparison and every gate-level bench run on P20's final netlist fail on it, and
   IR and power have no figure. The script now offers only nets ahead of every gate;
   the next run must build the tree again (about 3 h 20 min from the tree to GDS).
-- Tree buffers far from their loads: legalisation after the tree left eight tree
-  buffers 54 to 159 um from their loads. The worst puts about 270 ps on 40 top
+- Tree buffers far from their loads: the tree step left eight tree buffers 54 to
+  159 um from their loads' centre. Its legaliser moved no cell more than 63 um, so the
+  tree builder itself put most of them there. The worst puts about 270 ps on 40 top
   registers at FF. It sets the clock spread across the hierarchy (216.7 ps at SS,
   limit 100 ps), the clock slew at the command copies (291 ps at TT, limit 60 ps)
   and probably much of the port skew (81.6 ps, limit 58.8 ps), since the late
