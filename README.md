@@ -25,8 +25,8 @@ figures). `tourmalet_lsu` run P20 (the flow of commit 295ee61) is routed and has
 full sign-off run: `SIGNOFF FAIL`. Setup is at -11.2 ps and hold at -18.7 ps, every port
 is buffered and shift mode has no removal miss, but two register files and the drain
 queues' head registers are clocked through foreign clock gates, so the final netlist
-fails equivalence and every gate-level bench run. The flow is fixed (commit 9e39317)
-and needs a new tree build. The misses and their causes are in `signoff/pending` and
+fails equivalence and every gate-level bench run. The flow is fixed (commits 9e39317
+and 1f166d6) and needs a new tree build. The misses and their causes are in `signoff/pending` and
 `runs/top_route.rst`. The RTL is frozen at commit 860095c (see below).
 
 ## Targets and results
@@ -94,8 +94,9 @@ The misses stand in `signoff/pending` with their figures and causes:
   registers raise the mean that port skew counts from (not yet checked). `make top-eco`
   (`flow/tourmalet_lsu/eco.tcl`) moves such buffers and repairs slew, setup and hold on
   the extracted layout. Its trial on a copy of P20 was killed for memory in detailed
-  routing, beside the sign-off run, so it has no result yet. The cause in the tree
-  step itself is not fixed.
+  routing, beside the sign-off run, so it has no result yet. `flow/top_clock_post.tcl`
+  now moves such buffers right after the tree, ahead of the band balancing (commit
+  1f166d6); that has not yet run in a tree build.
 - Top setup -11.2 ps at SS and hold -18.7 ps at SS (-12.5 ps at FF) on P20, and slew
   up to 356 ps (limit 320 ps) on up to 45 pins.
 - IR: on P19's layout with the new bump plan VSS reads 1.96% (limit 1.9%). P20
