@@ -13,16 +13,20 @@
 # made its router route every net again on top of the existing wires (1.5 million
 # markers in its first pass, stopped), so the ECO runs where the router is incremental.
 #
-# ROUTE_ECO_SETUP_MARGIN and ROUTE_ECO_HOLD_MARGIN are in ps.
+# ROUTE_ECO_SETUP_MARGIN, ROUTE_ECO_HOLD_MARGIN and ROUTE_ECO_INPUT_HOLD_MARGIN are in
+# ps, ROUTE_ECO_SLEW_MARGIN and ROUTE_ECO_CAP_MARGIN in percent of the limits.
 set block [ord::get_db_block]
-set setup_margin 0
-if {[info exists ::env(ROUTE_ECO_SETUP_MARGIN)]} {
-  set setup_margin $::env(ROUTE_ECO_SETUP_MARGIN)
+proc ::route_eco_setting {name default} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return $default
 }
-set hold_margin 5
-if {[info exists ::env(ROUTE_ECO_HOLD_MARGIN)]} {
-  set hold_margin $::env(ROUTE_ECO_HOLD_MARGIN)
-}
+set setup_margin [::route_eco_setting ROUTE_ECO_SETUP_MARGIN 0]
+set hold_margin [::route_eco_setting ROUTE_ECO_HOLD_MARGIN 5]
+set input_hold_margin [::route_eco_setting ROUTE_ECO_INPUT_HOLD_MARGIN 10]
+set slew_margin [::route_eco_setting ROUTE_ECO_SLEW_MARGIN 10]
+set cap_margin [::route_eco_setting ROUTE_ECO_CAP_MARGIN 10]
 
 # Keep the routed database as it stands before the ECO
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
@@ -31,6 +35,13 @@ orfs_write_db $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
 # The constraints are read again with the tree built, as after the clock tree.
 set ::clock_tree_built 1
 read_sdc $::env(LSU_SDC)
+
+# Hold margin at the control inputs
+# In run P21 the flow's extraction read hold at the control inputs (ctl_sq_iter into
+# the command copies sq_iter_q at the west edge, clocked over a 133 um wire) at +4.0 ps,
+# and sign-off's at -4.6 ps at FF. Their earliest arrival comes sooner here by the
+# margin, so the repair below leaves it at those inputs; sign-off counts from 0.
+set_input_delay {*}[at_mean_arrival clk] -min [expr {-$input_hold_margin}] [get_ports {ctl_cmt_* ctl_sq_*}]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_2_route_eco_input.spef
@@ -51,7 +62,9 @@ foreach inst [$block getInsts] {
 # Repair slew and capacitance, then setup, then hold
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design -verbose
+# In run P21 four pins that this repair left under the 320 ps limit read 342 ps at SS
+# in sign-off, so slew and capacitance keep a margin.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 
