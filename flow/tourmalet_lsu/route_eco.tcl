@@ -25,6 +25,7 @@ proc ::route_eco_setting {name default} {
 set setup_margin [::route_eco_setting ROUTE_ECO_SETUP_MARGIN 0]
 set hold_margin [::route_eco_setting ROUTE_ECO_HOLD_MARGIN 5]
 set input_hold_margin [::route_eco_setting ROUTE_ECO_INPUT_HOLD_MARGIN 10]
+set tile_hold_margin [::route_eco_setting ROUTE_ECO_TILE_HOLD_MARGIN 13]
 set slew_margin [::route_eco_setting ROUTE_ECO_SLEW_MARGIN 10]
 set cap_margin [::route_eco_setting ROUTE_ECO_CAP_MARGIN 10]
 
@@ -42,6 +43,15 @@ read_sdc $::env(LSU_SDC)
 # and sign-off's at -4.6 ps at FF. Their earliest arrival comes sooner here by the
 # margin, so the repair below leaves it at those inputs; sign-off counts from 0.
 set_input_delay {*}[at_mean_arrival clk] -min [expr {-$input_hold_margin}] [get_ports {ctl_cmt_* ctl_sq_*}]
+
+# Hold margin at the tiles' inputs
+# The tile's fast view read hold at its inputs 12.8 ps better than flat timing through
+# the tile's netlist and parasitics (run P21: +12.1 ps against -0.7 ps at
+# g_col[3].u_tile/xb_rd_data[52] at FF); why the view reads better is not yet known.
+# The tiles' clock pins take that much more than the SDC's 8 ps of hold uncertainty
+# during the repair below. On P21's layout 17 tile inputs had less than 18 ps.
+set tile_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == lsu_tile" *] -filter "name == clk"]
+set_clock_uncertainty -hold [expr {8 + $tile_hold_margin}] $tile_clock_pins
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_2_route_eco_input.spef
