@@ -6,6 +6,15 @@
 # here and are joined again after the tree, ahead of their bank registers.
 set block [ord::get_db_block]
 set db [ord::get_db]
+
+# Estimate the clock wires as routed
+# The platform estimates clock wires at 51 ohm/um; M4 has 20. On run P21's tree the
+# platform's figure read the tiles' clock pins 58 ps and the top registers 92 ps later
+# than the routed, extracted design did (slow corner, means), so the bands were
+# balanced about 34 ps early against the tiles. M4's figures read them within 4 and
+# 9 ps of the routed ones, M5's within 17 and 10 ps. The setting holds for the tree
+# step: the later steps use global routing and extraction.
+set_wire_rc -clock -layer M4
 set dbu [$block getDbUnitsPerMicron]
 set trunk_master [$db findMaster BUFx16f_ASAP7_75t_L]
 set band_master [$db findMaster BUFx12f_ASAP7_75t_L]

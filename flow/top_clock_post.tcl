@@ -18,6 +18,13 @@ set handle [open $::env(LSU_TILE_LATENCY)]
 set tile_insertion [string trim [read $handle]]
 close $handle
 
+# Count the tile's insertion delay late, as the arrivals here are
+# The view gives the mean of the early and late arrivals at the tile's registers, while
+# the bands' arrivals below are late ones, which carry the SDC's 5% late derate. Run
+# P21 balanced a late band against a mean tile, and flat timing at SS found the tiles'
+# registers about 13 ps later than that.
+set tile_insertion [expr {$tile_insertion * 1.05}]
+
 # Late arrival at a pin, slow corner
 proc ::top_clock_arrival {iterm} {
   set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
