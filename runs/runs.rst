@@ -340,3 +340,14 @@ that decided something.
      - 0 (detailed route), drc passes
      - 7,803.9 (top cells only)
      - ``top_route.rst``
+   * - P22
+     - 3ac53e5
+     - tourmalet_lsu
+     - tree to GDS with buffers for far registers and the ECO's margins, full sign-off run (SIGNOFF FAIL: slack, clocks open)
+     - +4.1 signed off (SS)
+     - 0
+     - -18.2 signed off (FF, 14 endpoints)
+     - 0
+     - 0 (detailed route), drc passes
+     - 7,807.0 (top cells only)
+     - ``top_route.rst``

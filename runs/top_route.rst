@@ -513,3 +513,153 @@ The project's scripts on P21: ``check_floorplan.py`` 18 of 18; ``slvt_share.py``
 --netlist`` passes; ``ir_hierarchy.py`` passes (VDD 2.224%, VSS 1.745%, limit 3%);
 ``flat_timing.tcl`` fails: setup +5.3 ps, hold -0.7 ps in tile 3 at FF in shift mode,
 clock spread 169.4 ps (limit 100).
+
+P22: far registers on their own clock buffer, input-hold and slew margins in the ECO
+------------------------------------------------------------------------------------
+
+Reading P21's final database found the cause of its clock misses. All 55 clock pins
+over the 60 ps slew limit at TT (a sign-off session of its own on P21's layout and
+parasitics, listing every register clock pin's slew) sat 53 to 164 um from the buffer
+or gate that clocks them:
+
+- a band-0 leaf buffer in the top-logic column (x = 131 um) clocked four command copies
+  (cmt_iter_q[6], cmt_iter_q[7], sq_iter_q[0], sq_iter_q[3]) at the west edge (x = 3 um)
+  across tile 0: 290 to 295 ps; a repeater that the repair put on a sibling net, beside
+  its driver, left seven more (sq_iter_q, sq_valid_q[0]) at 159 to 171 ps. The other
+  bands reach their west-edge registers through a leaf buffer of their own there.
+- a drain queue's clock gate (queue 5) clocked its head registers 93 to 105 um away:
+  92 to 97 ps.
+- four band-1 leaf buffers, placed in the channel above tile 0, clocked drain-queue and
+  bank registers 53 to 78 um away in the top-logic column: 61 to 84 ps.
+
+The 4-pin slew miss is on two INVx1 drivers of tile 3's ``xb_rd_data`` pins, whose
+nets the ECO's repair read under 320 ps without a margin.
+
+P22 builds the top again from the tree on P20's placement (``make top-route THREADS=8
+-o build/lsu_tile/floorplan.stamp``, commit c458cc1) with these changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason in P21
+   * - ``flow/tourmalet_lsu/tree_buffers.tcl``: registers more than 50 um from the
+       buffer or gate that clocks them are grouped by place (40 um), and each group
+       gets a BUFx12f at its centre on the same net, before the bands are balanced
+     - 55 clock-slew misses, port skew 64.5 ps (above)
+   * - ``flow/tourmalet_lsu/route_eco.tcl``: the control inputs' earliest arrival
+       10 ps sooner during the ECO's hold repair
+     - hold +4.0 ps in the flow, -4.6 ps at FF in sign-off, at ctl_sq_iter into the
+       west-edge command copies
+   * - ``flow/tourmalet_lsu/route_eco.tcl``: repair_design with 10% slew and
+       capacitance margins
+     - slew 342 ps at SS on 4 pins that the repair read under 320 ps
+
+On P21's tree database (``4_1_cts.odb``) the new step in a scratch session gave 7
+buffers: 8 registers of queue 5's gate (99 um), 9, 11, 6 and 8 registers of the four
+band-1 leaves (54 to 75 um), 4 and 7 command copies of band 0 (134 and 138 um).
+
+A fourth change went in while the tree step ran (commit 3ac53e5, before detailed
+routing began, which is the first step to read it): the routed ECO gives the tiles'
+clock pins 13 ps more hold uncertainty, since the tile's fast view read hold at
+``g_col[3].u_tile/xb_rd_data[52]`` 12.8 ps better than flat timing did (P21: +12.1 ps
+against -0.7 ps at FF; 17 tile inputs under 18 ps). P22 is the flow of commit 3ac53e5;
+its route stamp still holds the content of c458cc1, so ``make`` would route it again.
+Like P20 and P21 it ran without rerunning the tile (``-o build/lsu_tile/floorplan.stamp``):
+the tile's floorplan stamp is stale only because the floorplan script changed for
+the top, and that script, run again on the tile's synthesised database, wrote the
+same ``floorplan.mk`` and ``floorplan.tcl`` byte for byte.
+
+The tree step placed the same 7 buffers for far registers and moved the same eight
+tree buffers; 29 delay buffers balanced the bands. Its repair took 49 min: setup
+-8.8 ps (P21: -22.1 ps), hold left at -124.0 ps on a bank's scan input, as in P21.
+Global routing: no overflow; its repair left setup +0.5 ps and hold +15.0 ps (370
+buffers). Detailed routing took 85 min (22.6 GB at 70% of its first pass). The
+routed layout, extracted, read setup -57.2 ps and hold -7.6 ps (P21: -72.2 and
+-17.3 ps). The ECO repaired 25 slew violations (3 resized, 17 buffers), resized 120
+cells for setup (+0.015 ps) and added 51 hold buffers (+5.0 ps, the tiles' and the
+control inputs' margins included): 175 cells, 423 nets, routed again by the same
+router with 4,682, 345, 205, 17 and 0 violations per pass (55 min in all). The final
+report read setup -28.7 ps (TNS -0.18 ns); the threshold ECO swapped 722 cells and
+left setup +4.1 ps and hold +3.4 ps on the flow's extraction. From the tree to GDS:
+3 h 53 min.
+
+``signoff run signoff/tourmalet_lsu.toml -j 7 --record`` on P22 (bump points written
+again from its routed database, unchanged)::
+
+    SIGNOFF FAIL tourmalet_lsu (not signed off): 26 passed; failed: electrical; open: slack, clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+electrical failed only on its pending row. DRC (51 min), LVS, gatesim (24 of 24),
+equiv, rtl, bench (16 of 16), coverage, mutants, power (232.8 mW) and ir (VDD
+1.42%, VSS 1.05%) passed. Setup +4.1 ps at SS (head stamps of drain queue 5 into
+queue 6), clock slew 49.9 ps at worst (limit 60 ps).
+
+Against P21: electrical passes (its pending row is removed), and so does the clock
+slew limit at every clock pin. Open:
+
+- slack: hold -18.2 ps at FF on 14 endpoints (-2.7 ps at TT on 1), all control inputs
+  into the west-edge command copies (``ctl_cmt_iter[0]`` into ``cmt_iter_q[40]``).
+  Sign-off's path clocks ``cmt_iter_q[40]`` at 426.5 ps at FF, its leaf buffer
+  ``clkbuf_leaf_0_clk_band_5_net_regs`` taking 89.6 ps with the 130 um wire that feeds
+  it from the top-logic column, against the reference register's 332.0 ps. The ECO had
+  left these inputs at least 15 ps in its own view (5 ps of margin and the inputs'
+  10 ps), so the flow's extraction and sign-off's differ there by more than 30 ps.
+- clocks: port skew 96.2 ps at SS (limit 58.8 ps) on 40 of 158 port registers, the
+  worst ``cmt_iter_q[6]`` at 628.4 ps against a mean of 532.2 ps (P21: 64.5 ps on 15).
+  The far buffer that band 0's command copies now have adds a stage behind the same
+  long wire; at TT and FF 4 registers are over (82.8 and 73.9 ps).
+
+The project's scripts on P22: ``check_floorplan.py`` 18 of 18; ``slvt_share.py`` top
+3.25%; ``scan_shift.py`` passes (40 chains, 58,523 flops); ``reset_four_state.py
+--netlist`` passes; ``ir_hierarchy.py`` passes (VDD 2.208%, VSS 1.723%, limit 3%);
+``flat_timing.tcl`` fails on the clock spread alone: setup +4.1 ps, hold +2.9 ps (the
+tile-3 miss of P21 is gone), spread 189.5 ps at SS (153.2 ps at FF) from a register
+file's clock (475.7 ps) to ``cmt_iter_q[6]`` (665.3 ps). Flat timing's worst hold does
+not show the control-input miss that sign-off reports; its port constraints were not
+compared with sign-off's.
+
+The west-edge command copies are the cause of every miss left: the top's tree reaches
+the west edge only through wires of about 130 um from the top-logic column, whose
+delay the flow's extraction reads well below sign-off's. A clock branch of their own,
+balanced against the port registers' mean like the register files' drivers, is the
+fix that this record leads to; it is not in the flow yet.
+
+Clock balance across the hierarchy (analysis on P21)
+----------------------------------------------------
+
+Flat timing of P21 at SS (a scratch copy of ``flat_timing.tcl`` that also wrote every
+register's late clock arrival, func mode only) put the tiles' registers at 559 to 633 ps (medians 581 to 610 ps
+by tile) and the top's registers mostly between 500 and 600 ps (medians 527 to 591 ps
+by group); the register files, 50 ps ahead of their banks by design, are the earliest
+(468.5 ps). The top is early against its tiles, although the tree step had balanced
+each band to its tile within a few ps. Two causes were measured on P21's databases:
+
+- The tree step estimates clock wires with the platform's 51 ohm/um. With P21's tree
+  (``4_1_cts.odb``) and placement parasitics, the tiles' clock pins read 364.9 ps and
+  the top registers 648.2 ps (means, slow corner); the routed design with the flow's
+  extraction read 307.3 and 556.1 ps. The estimate is 58 ps slow at the tiles' pins
+  but 92 ps slow at the top's registers, which sit behind more clock wire, so bands
+  balanced on it come out about 34 ps early once routed. With ``set_wire_rc -clock
+  -layer M4`` the estimate read 303.8 and 564.6 ps, within 4 and 9 ps of the routed
+  figures (M5: 290.2 and 546.5 ps).
+- The tile's view gives its insertion delay as the mean of the early and late
+  arrivals (265.4 ps at the slow corner), and the bands are balanced on late
+  arrivals, which carry the 5% late derate: about 13 ps more.
+
+The same skew sets the flat hold miss: the read crossbar's register feeding tile 3's
+``xb_rd_data[52]`` was clocked 95 ps before the tile's capturing register at FF. On
+P21's sign-off parasitics the top-to-tile setup paths had 177 ps or more at SS, the
+tile-to-top paths 28.8 ps (two under 40 ps), and the tile-to-top hold paths 31.5 ps
+or more at FF (13 under 40 ps, 59 under 50 ps), so moving the top's registers about
+45 ps later against the tiles costs no setup and a few dozen hold buffers.
+
+Commit 742d670 takes both into the tree step. Its trial from the tree to global
+routing on P21's placement (6 threads, run beside P22) balanced the bands at 561 to
+591 ps against tile targets of 578 to 586 ps (P22: 622 to 664 ps against 626 to
+634 ps, on the old estimate), closed setup (-0.06 ps) and hold (+15.0 ps, 3,201
+buffers) after the tree, where P22 left -8.8 ps and -124.0 ps, and routed globally
+without overflow (repair: setup +0.3 ps, hold +15.0 ps). Its detailed routing, started
+once P22's had ended, was stopped by the kernel's out-of-memory killer while P22's
+sign-off ran (the trial had the higher out-of-memory score), and was started again
+from global routing; it has no routed result in this record.
+

@@ -13,27 +13,30 @@ and a March C- memory BIST. Every load returns 8 cycles after it is presented.
 
 The picture is the routed tile of run T7, drawn by the flow's final report and scaled
 with ImageMagick. West is left: requests come in on the west edge, and the bank side
-is on the east edge. The routed top of run P20 is in
+is on the east edge. The routed top of run P22 is in
 `doc/figures/tourmalet_lsu_routed.png` (the flow's final routing picture, 299 by 1,027
 pixels): the eight tiles stacked on the west behind the strip of column-port buffers,
 the top logic's routing in the middle column and the sixteen register files on the
 east edge.
 
 **State: not signed off.** `lsu_tile` gives `SIGNOFF PASS` (run T7 with its
-threshold-voltage ECO, commit 9c2d10b). `tourmalet_lsu` run P21 (the flow of commit
-12bb6df) is routed and has had a full sign-off run: `SIGNOFF FAIL`, with every failed
-check failing only on a pending row that nothing fails under any more (gatesim, equiv,
-rtl, power, ir now pass; the rows are removed in the commit that records P21). Open:
-hold -4.6 ps at FF on 5 port-input endpoints, slew 342 ps on 4 pins, and the clock of
-the command copies cmt_iter_q (clock slew 294.6 ps, port skew 64.5 ps). Figures below
-marked P20 are from the run before; `runs/top_route.rst` has P21's. The RTL is frozen
-at commit 860095c (see below).
+threshold-voltage ECO, commit 9c2d10b). `tourmalet_lsu` run P22 (the flow of commit
+3ac53e5) is routed and has had a full sign-off run: `SIGNOFF FAIL`, 26 checks passed,
+electrical failed only on its pending row (removed in the commit that records P22),
+and two stay open: hold -18.2 ps at FF on 14 control inputs into the west-edge command
+copies, and port skew 96.2 ps at SS (limit 58.8 ps) at the same registers, whose
+clock reaches them over 130 um of wire from the top-logic column. Setup (+4.1 ps),
+clock slew, slew, DRC, LVS, gate simulation, equivalence, power and IR pass. The
+project's flat timing across the hierarchy also fails (see the table). The RTL is
+frozen at commit 860095c (see below). The flow at the head of main (commit 742d670)
+balances the top's tree against the tiles differently; it has not yet completed a
+run.
 
 ## Targets and results
 
 Tile figures are from `signoff run signoff/lsu_tile.toml` on run T7 after its ECO
 (`runs/tile_signoff.rst`). Top figures are from `signoff run
-signoff/tourmalet_lsu.toml` on run P20 (`runs/top_route.rst`) unless the row says
+signoff/tourmalet_lsu.toml` on run P22 (`runs/top_route.rst`) unless the row says
 otherwise; `runs/signoff.csv` holds both runs' figures. The run table is
 `runs/runs.rst`.
 
@@ -41,29 +44,31 @@ otherwise; `runs/signoff.csv` holds both runs' figures. The run table is
 |---|---|---|---|---|
 | throughput | 8 loads and 8 stores per cycle | 8.0 and 8.0 | bench, `+test=virus` | met |
 | load latency | at most 9 cycles, equal for every load | 8 in every run | bench | met |
-| bench on RTL | all runs pass | 16 of 16 at the top, 15 of 15 at the tile | T7 and P20 sign-off | met |
+| bench on RTL | all runs pass | 16 of 16 at the top, 15 of 15 at the tile | T7 and P22 sign-off | met |
 | tile sign-off | `SIGNOFF PASS` | PASS, 26 checks | T7 | met |
 | tile setup and hold, SS and FF, both modes | 0 ps | setup +3.4 ps, hold +0.9 ps | T7 sign-off | met |
-| top sign-off | `SIGNOFF PASS` | FAIL: 21 passed; gatesim, equiv, rtl and power failed (register files and drain queue heads clocked through foreign clock gates); ir, slack, clocks and electrical open | P20 | open |
-| top setup at SS | 0 ps | -11.2 ps, 5 endpoints (drain queue head stamps into bank write data); P19 -67.0 ps | P20 sign-off | open |
-| top hold, both modes | 0 ps | -18.7 ps at SS, -12.5 ps at FF (drain queue entries); no removal miss in shift mode | P20 sign-off | open |
-| gate simulation | every run on both netlists, four starts | tile 24 of 24; top 12 of 24, every run on the final netlist fails (P19: 24 of 24) | T7 and P20 sign-off | open at the top |
-| coverage | 90% of lines and branches | tile 100% and 98.5%; top passes | T7 and P20 sign-off | met |
-| mutants | 26 of 30, 14 of 20 control | tile 29 of 30, 17 of 20 control; top passes | T7 and P20 sign-off | met |
-| DRC and LVS | no error beyond a stock block's | tile and top pass (metal traced to pins) | T7 and P20 sign-off | met |
-| static IR drop inside a level | 1.9% at measured power (top), 0.5% (tile) | tile 0.35% VDD, 0.33% VSS; top not computed on P20 (its workload fails on the final netlist); on P19's layout with the new bump plan VDD 1.43%, VSS 1.96% | T7 sign-off, P19 `--only ir` | open at the top |
-| static IR drop at 1.25 x power, whole block | 3% per rail | VDD 2.35%, VSS 3.30% | `scripts/ir_hierarchy.py` on P19 | open |
-| power, power-virus run | | tile 10.69 mW, top 229.0 mW with its tiles (P19; no figure on P20) | T7 and P19 sign-off | measured |
+| top sign-off | `SIGNOFF PASS` | FAIL: 26 passed; electrical failed on its stale pending row; slack and clocks open | P22 | open |
+| top setup at SS | 0 ps | +4.1 ps (drain queue 5's head stamps into queue 6) | P22 sign-off | met |
+| top hold, both modes | 0 ps | -18.2 ps at FF on 14 endpoints, -2.7 ps at TT on 1 (control inputs into the west-edge command copies); +9.6 ps at SS | P22 sign-off | open |
+| top clock slew and port skew | 60 ps; 58.8 ps | clock slew 49.9 ps; port skew 96.2 ps at SS on 40 of 158 port registers | P22 sign-off | open |
+| top slew and capacitance | 320 ps; Liberty | pass at every corner | P22 sign-off | met |
+| gate simulation | every run on both netlists, four starts | tile 24 of 24; top 24 of 24 | T7 and P22 sign-off | met |
+| coverage | 90% of lines and branches | tile 100% and 98.5%; top 100% and 99.4% | T7 and P22 sign-off | met |
+| mutants | 26 of 30, 14 of 20 control | tile 29 of 30, 17 of 20 control; top passes (3 control survivors) | T7 and P22 sign-off | met |
+| DRC and LVS | no error beyond a stock block's | tile and top pass (metal traced to pins) | T7 and P22 sign-off | met |
+| static IR drop inside a level | 1.9% at measured power (top), 0.5% (tile) | tile 0.35% VDD, 0.33% VSS; top VDD 1.42%, VSS 1.05% | T7 and P22 sign-off | met |
+| static IR drop at 1.25 x power, whole block | 3% per rail | VDD 2.21%, VSS 1.72% | `scripts/ir_hierarchy.py` on P22 | met |
+| power, power-virus run | | tile 10.69 mW, top 232.8 mW with its tiles | T7 and P22 sign-off | measured |
 | tile utilisation | 56% | 55.9% routed | floorplan check on T7 | met |
-| top floorplan check | every item | 18 of 18 on sign-off's final database | `scripts/check_floorplan.py` on P20 | met |
+| top floorplan check | every item | 18 of 18 on sign-off's final database | `scripts/check_floorplan.py` on P22 | met |
 | scan chains | every register but the reset synchronisers on a chain | tile 4 chains of 1,552 and 1,553; top 40 chains | floorplan check | met |
-| scan shift simulation | every chain of each final netlist | tile passes (4 chains); top passes on P20's final netlist (40 chains, 58,523 flops with the tiles') | `scripts/scan_shift.py` | met |
-| four-state reset simulation | no control output unknown after reset | RTL of both levels and both final netlists pass | `scripts/reset_four_state.py` | met |
-| SLVT share | at most 25% per level | tile 2.83%, top 4.04% | `scripts/slvt_share.py` on T7 and P20 | met |
+| scan shift simulation | every chain of each final netlist | tile passes (4 chains); top passes on P22's final netlist (40 chains, 58,523 flops with the tiles') | `scripts/scan_shift.py` | met |
+| four-state reset simulation | no control output unknown after reset | RTL of both levels and both final netlists pass (top netlist of P22) | `scripts/reset_four_state.py` | met |
+| SLVT share | at most 25% per level | tile 2.83%, top 3.25% | `scripts/slvt_share.py` on T7 and P22 | met |
 | channels between tiles | at most 10 um | 5.67 um | floorplan | met |
-| flat timing and clock skew across the hierarchy | 0 ps; 100 ps | tile alone (T7): setup +3.4 ps, hold +0.9 ps, spread 41.7 ps; top with its tiles (P20): setup -11.8 ps, hold -19.2 ps, no miss inside a tile, spread 216.7 ps at SS | `scripts/flat_timing.tcl` | open at the top |
+| flat timing and clock skew across the hierarchy | 0 ps; 100 ps | tile alone (T7): setup +3.4 ps, hold +0.9 ps, spread 41.7 ps; top with its tiles (P22): setup +4.1 ps, hold +2.9 ps (the miss inside tile 3 on P21 is gone), spread 189.5 ps at SS from a register file (475.7 ps) to `cmt_iter_q[6]` (665.3 ps); flat timing does not show the control-input hold miss that sign-off reports, and its port constraints were not compared with sign-off's | `scripts/flat_timing.tcl` | open at the top |
 | tile cells | about 24,000 | 25,821 at synthesis (about 24,300 without buffers) | synthesis | met |
-| top cells | 34,000 locked | 39,095 at synthesis | P20 sign-off | see below |
+| top cells | 34,000 locked | 39,095 at synthesis | P22 sign-off | see below |
 
 The top's own logic counts 39,095 cells at synthesis, over the locked figure of
 34,000, which the locked limits call twice the planned 17,000. The drain queues (64
@@ -79,45 +84,36 @@ They are the maps from before any hot-spot work.
 
 The misses stand in `signoff/pending` with their figures and causes:
 
-- Clock joins: `flow/top_clock_post.tcl` joined two register files and the drain
-  queues' held head gates to the tree net nearest their target arrival, and in P20
-  that was a gated net (a BIST gate, a queue entry's gate). Equivalence, the RTL
-  comparison and every gate-level bench run on P20's final netlist fail on it, and
-  IR and power have no figure. The script now offers only nets ahead of every gate;
-  the next run must build the tree again (about 3 h 20 min from the tree to GDS).
-- Tree buffers far from their loads: the tree step left eight tree buffers 54 to
-  159 um from their loads' centre. Its legaliser moved no cell more than 63 um, so the
-  tree builder itself put most of them there. The worst puts about 270 ps on 40 top
-  registers at FF. It sets the clock spread across the hierarchy (216.7 ps at SS,
-  limit 100 ps), the clock slew at the command copies (291 ps at TT, limit 60 ps)
-  and probably much of the port skew (81.6 ps, limit 58.8 ps), since the late
-  registers raise the mean that port skew counts from (not yet checked).
-  `flow/top_clock_post.tcl` now moves such buffers right after the tree, ahead of the
-  band balancing (commit 1f166d6).
-- ECO: a separate ECO session on the routed top (`make top-eco`) made the router route
-  every net again over the existing wires (1.5 million markers, stopped; see
-  `runs/top_route.rst`). The repair on the extracted layout now runs inside the
-  detailed-routing step (`flow/tourmalet_lsu/route_eco.tcl`, commit 12bb6df), where
-  the router routes only the changed nets. It has not yet completed a run.
-- Top setup -11.2 ps at SS and hold -18.7 ps at SS (-12.5 ps at FF) on P20, and slew
-  up to 356 ps (limit 320 ps) on up to 45 pins.
-- IR: on P19's layout with the bump plan of P20 VSS reads 1.96% (limit 1.9%); with
-  the bump rows centred on the die (commit a2c54f5) the same layout reads VDD 1.74%
-  and VSS 1.44% (`signoff run --only ir`). P20 doubled the macro grid's straps, but
-  its IR was not computed. IR at 1.25 times
-  power across the hierarchy was last measured on P19 (VSS 3.30%, limit 3%).
+- West-edge command copies: the copies `cmt_iter_q`, `sq_iter_q` and their valid bits
+  sit at the west edge, and the top's tree reaches them only over wires of about
+  130 um from the top-logic column. On P22 sign-off clocks them up to 96 ps after the
+  port registers' mean at SS (port skew, limit 58.8 ps) and misses hold on 14 of their
+  control inputs at FF by up to 18.2 ps, which the flow's own extraction read at
+  15 ps or more. The fix this leads to, a clock branch of their own balanced against
+  the port registers' mean, is not in the flow yet.
+- Clock balance across the hierarchy: on P21 the top's registers came out about 45 ps
+  early against the tiles' (flat timing), from the tree step's clock-wire estimate
+  (51 ohm/um, where the routed wires read like M4) and from balancing late band
+  arrivals against the tile view's mean insertion. Commit 742d670 changes both; a
+  trial from the tree to global routing on P21's placement closed setup and hold at
+  both stages, but the run to GDS and its sign-off have not yet been done. The flat
+  hold miss inside tile 3 on P21 came from the same skew.
+- The tile's fast view reads hold at its inputs about 13 ps better than flat timing
+  through its netlist; the reason is not yet known. The routed ECO keeps that margin
+  at the tiles' inputs (commit 3ac53e5).
 - `make signoff` has not been run end to end in one command. This state's stages ran
-  one by one, as `runs/` records. P20 ran without rerunning the tile, whose floorplan
-  output is unchanged by the commit (see `runs/top_route.rst`).
+  one by one, as `runs/` records. P20 to P22 ran without rerunning the tile, whose
+  floorplan output is unchanged by the commits since it was built: the floorplan
+  script, run again on the tile, wrote the same two files (see `runs/top_route.rst`).
 - Three top mutants and four tile mutants survived the last mutant runs that were
   read in full. Each changes behaviour that the interface leaves free (read data of
   an APB write, `ctl_mis_iter` while `ctl_mis_valid` is low, a reset with `test_mode`
   high) or that no legal stimulus reaches.
 
 The RTL is frozen at commit 860095c: `rtl/` has not changed since, and the runs after
-it (T7, P19, P20) changed only flow, constraints and scripts. On it the bench passes
+it (T7, P19 to P22) changed only flow, constraints and scripts. On it the bench passes
 16 of 16 runs at the top and 15 of 15 at the tile, coverage and mutants pass at both
-levels, and P19's final netlists passed every gate-level run with BIST.
+levels, and P22's final netlists passed every gate-level run with BIST.
 
 ## Using the repository
 
