@@ -28,9 +28,9 @@ copies, and port skew 96.2 ps at SS (limit 58.8 ps) at the same registers, whose
 clock reaches them over 130 um of wire from the top-logic column. Setup (+4.1 ps),
 clock slew, slew, DRC, LVS, gate simulation, equivalence, power and IR pass. The
 project's flat timing across the hierarchy also fails (see the table). The RTL is
-frozen at commit 860095c (see below). The flow at the head of main (commit 742d670)
-balances the top's tree against the tiles differently; it has not yet completed a
-run.
+frozen at commit 860095c (see below). Since P22, commit 742d670 changed how the tree
+step balances the top against the tiles; that flow has not yet completed a run. These
+figures come from commit e717c8b's records.
 
 ## Targets and results
 
