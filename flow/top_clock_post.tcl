@@ -248,6 +248,186 @@ proc ::top_clock_ahead {net_points target x y} {
   return $best
 }
 
+# Clock the port registers with the registers' mean
+# Sign-off holds every register on a port path within 5% of the period (58.8 ps) of the
+# mean clock arrival at the registers, at every corner, and the port budgets count from
+# that mean. The per-tile command copies stand at the west edge beside their tile's
+# control pins, and the tree reached them over the tile from the top-logic column: in
+# run P22 they were the 40 port registers over that window at SS (cmt_iter_q[6] 96.2 ps
+# after the mean), and in run P23's tree, through the far-register buffers, 66 to 69 ps
+# after it. Port registers more than ::top_clock_port_window ps from the mean are
+# grouped by place, and each group gets a driver at its centre, fed from the tree net
+# that brings it nearest the mean, as the register files are; an early group gets delay
+# buffers. Registers behind a clock gate stay where they are.
+set ::top_clock_port_window 20.0
+set port_inputs {}
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {$name ni {clk pclk rst_n presetn scan_en test_mode} && ![string match scan_in* $name]} {
+    lappend port_inputs $port
+  }
+}
+set port_cells {}
+foreach path [find_timing_paths -from $port_inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  set cell [get_cells -of_objects [get_property $path endpoint]]
+  dict set port_cells [[sta::sta_to_db_inst $cell] getName] 1
+}
+set ungated {}
+foreach net $tree_nets {
+  dict set ungated [$net getName] 1
+}
+set register_mean [::top_clock_mean $register_pins]
+set port_count 0
+set port_far {}
+foreach iterm $register_pins {
+  if {![dict exists $port_cells [[$iterm getInst] getName]]} {
+    continue
+  }
+  incr port_count
+  if {![dict exists $ungated [[$iterm getNet] getName]]} {
+    continue
+  }
+  if {abs([::top_clock_arrival $iterm] - $register_mean) > $::top_clock_port_window} {
+    set box [[$iterm getInst] getBBox]
+    lappend port_far [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+set port_groups {}
+foreach point $port_far {
+  lassign $point iterm x y
+  set placed 0
+  for {set index 0} {$index < [llength $port_groups]} {incr index} {
+    lassign [lindex [lindex $port_groups $index] 0] first first_x first_y
+    if {abs($x - $first_x) + abs($y - $first_y) <= 40 * $dbu} {
+      lset port_groups $index [concat [lindex $port_groups $index] [list $point]]
+      set placed 1
+      break
+    }
+  }
+  if {!$placed} {
+    lappend port_groups [list $point]
+  }
+}
+set port_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set port_index 0
+set port_summary {}
+foreach group $port_groups {
+  set x 0
+  set y 0
+  set iterms {}
+  set old_nets {}
+  foreach point $group {
+    lappend iterms [lindex $point 0]
+    dict set old_nets [[[lindex $point 0] getNet] getName] [[lindex $point 0] getNet]
+    set x [expr {$x + [lindex $point 1]}]
+    set y [expr {$y + [lindex $point 2]}]
+  }
+  set x [expr {int($x / [llength $group])}]
+  set y [expr {int($y / [llength $group])}]
+  set before [::top_clock_mean $iterms]
+  set driver [odb::dbInst_create $block $port_master clk_port_$port_index]
+  $driver setLocation $x $y
+  $driver setPlacementStatus PLACED
+  set output [odb::dbNet_create $block clk_port_${port_index}_net]
+  $output setSigType CLOCK
+  [$driver findITerm Y] connect $output
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  incr port_index
+
+  # a driver left without loads goes
+  dict for {name net} $old_nets {
+    set loads 0
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      foreach other [$net getITerms] {
+        set inst [$other getInst]
+        if {[regexp {^(clk_far_|clkbuf_)} [$inst getName]]} {
+          set kept {}
+          foreach point $net_points {
+            if {[lindex $point 0] != $net} {
+              lappend kept $point
+            }
+          }
+          set net_points $kept
+          odb::dbInst_destroy $inst
+          odb::dbNet_destroy $net
+          break
+        }
+      }
+    }
+  }
+
+  # feed it from the tree, then correct by the measured delay, as for the register files
+  set target $register_mean
+  set driver_delay 25.0
+  set input [$driver findITerm A]
+  set best_net ""
+  set best_miss 1e9
+  for {set round 0} {$round < 4} {incr round} {
+    set net [::top_clock_ahead $net_points [expr {$target - $driver_delay}] $x $y]
+    if {[$input getNet] != "NULL"} {
+      $input disconnect
+    }
+    $input connect $net
+    estimate_parasitics -placement
+    set arrival [::top_clock_mean $iterms]
+    if {abs($arrival - $target) < $best_miss} {
+      set best_net $net
+      set best_miss [expr {abs($arrival - $target)}]
+    }
+    if {$best_miss < 10.0} {
+      break
+    }
+    foreach point $net_points {
+      if {[lindex $point 0] == $net} {
+        set driver_delay [expr {$arrival - [lindex $point 1]}]
+        break
+      }
+    }
+  }
+  if {$net != $best_net} {
+    $input disconnect
+    $input connect $best_net
+    estimate_parasitics -placement
+    set arrival [::top_clock_mean $iterms]
+  }
+
+  # delay the driver while the group is early
+  set step_delay 0.0
+  for {set round 0} {$round < 3} {incr round} {
+    set gap [expr {$target - $arrival}]
+    if {$round == 1} {
+      set step_delay [expr {abs($first_gap - $gap)}]
+    }
+    if {$gap < 10.0 || ($round > 0 && $step_delay < 1.0)} {
+      break
+    }
+    set count 1
+    if {$round == 1} {
+      set count [expr {max(1, int(round($gap / $step_delay)))}]
+    }
+    for {set index 0} {$index < $count} {incr index} {
+      ::top_clock_delay $input clk_port_[expr {$port_index - 1}]_delay_${round}_$index
+      incr inserted
+    }
+    set first_gap $gap
+    estimate_parasitics -placement
+    set arrival [::top_clock_mean $iterms]
+  }
+  lappend port_summary "clk_port_[expr {$port_index - 1}]: [llength $iterms] port registers at\
+    [format %.0f,%.0f [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] um, [format %.0f $before] ps before,\
+    [format %.0f $arrival] ps after, mean [format %.0f $target] ps"
+}
+estimate_parasitics -placement
+puts "top_clock_post: $port_count port registers, $port_index drivers for [llength $port_far] of them"
+
 # Join the register files ahead of their bank registers
 # Each register file gets a driver of its own beside its clock pins, since their 50 fF
 # would slow a leaf of the tree. The driver's input moves while it misses the target by
@@ -420,6 +600,9 @@ foreach line $gate_summary {
   puts "top_clock_post: $line"
 }
 foreach line $summary {
+  puts "top_clock_post: $line"
+}
+foreach line $port_summary {
   puts "top_clock_post: $line"
 }
 puts "top_clock_post: $inserted delay buffers, [llength $::top_clock_sram_pins] register-file clock pins joined,\

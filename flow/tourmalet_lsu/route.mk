@@ -12,8 +12,9 @@ export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
 # Global routing
-# Design repair after global routing keeps the placement's wire-length bound.
-export PRE_GLOBAL_ROUTE_TCL = $(LSU_ROOT)/flow/tourmalet_lsu/repair_design.tcl
+# Design repair after global routing keeps the placement's wire-length bound, and
+# timing repair reads the constraints again on the global route's parasitics.
+export PRE_GLOBAL_ROUTE_TCL = $(LSU_ROOT)/flow/tourmalet_lsu/grt_repair.tcl
 
 # Detailed routing
 # Slew, setup and hold are repaired again on the extracted routed design, and the

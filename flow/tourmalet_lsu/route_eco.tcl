@@ -32,16 +32,29 @@ set cap_margin [::route_eco_setting ROUTE_ECO_CAP_MARGIN 10]
 # Keep the routed database as it stands before the ECO
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
 
-# Time the routed design on its extracted parasitics
-# The constraints are read again with the tree built, as after the clock tree.
+# Extract the routed design
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_route_eco_input.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_eco_input.spef
+}
+
+# Read the constraints again on the extracted parasitics
+# The port budgets count from a reference register that the constraints pick, the one
+# nearest the mean clock arrival, so they are read once the parasitics that sign-off
+# will see are loaded, and with the tree built, as after the clock tree. Up to run P22
+# this session read them before the extraction, with no parasitics loaded. Read so on
+# P22's routed database, they picked g_bank[0].u_bank.rd_data[28], which the extraction
+# clocks at 389.8 ps at FF (early), against sign-off's reference at 332.0 ps; the
+# capture clock of the control inputs' worst hold path agreed within 0.1 ps. That is
+# why this repair left those inputs at +15 ps or more and sign-off read -18.2 ps.
 set ::clock_tree_built 1
 read_sdc $::env(LSU_SDC)
 
 # Hold margin at the control inputs
-# In run P21 the flow's extraction read hold at the control inputs (ctl_sq_iter into
-# the command copies sq_iter_q at the west edge, clocked over a 133 um wire) at +4.0 ps,
-# and sign-off's at -4.6 ps at FF. Their earliest arrival comes sooner here by the
-# margin, so the repair below leaves it at those inputs; sign-off counts from 0.
+# Their earliest arrival comes sooner here by the margin, so the repair below leaves it
+# at those inputs; sign-off counts from 0.
 set_input_delay {*}[at_mean_arrival clk] -min [expr {-$input_hold_margin}] [get_ports {ctl_cmt_* ctl_sq_*}]
 
 # Hold margin at the tiles' inputs
@@ -52,12 +65,6 @@ set_input_delay {*}[at_mean_arrival clk] -min [expr {-$input_hold_margin}] [get_
 # during the repair below. On P21's layout 17 tile inputs had less than 18 ps.
 set tile_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == lsu_tile" *] -filter "name == clk"]
 set_clock_uncertainty -hold [expr {8 + $tile_hold_margin}] $tile_clock_pins
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_2_route_eco_input.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_eco_input.spef
-}
 puts "route_eco: before repair"
 report_worst_slack -max
 report_worst_slack -min
