@@ -351,3 +351,25 @@ that decided something.
      - 0 (detailed route), drc passes
      - 7,807.0 (top cells only)
      - ``top_route.rst``
+   * - P23
+     - 742d670
+     - tourmalet_lsu
+     - tree to detailed routing (stopped: out of memory, then the session's end); no routed result
+     - -0.06 after the tree, +0.27 after global route
+     - none
+     - +15.0 after global route
+     - 0
+     - not routed
+     - none
+     - ``top_route.rst``
+   * - P24
+     - 709dca4
+     - tourmalet_lsu
+     - tree to GDS with port registers at the mean and constraints read on the repair's parasitics, full sign-off run (SIGNOFF PASS)
+     - +25.1 signed off (SS)
+     - 0
+     - +3.4 signed off (FF)
+     - 0
+     - 0 (detailed route), drc passes
+     - 7,456.8 (top cells only)
+     - ``top_route.rst``

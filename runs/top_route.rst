@@ -661,5 +661,91 @@ buffers) after the tree, where P22 left -8.8 ps and -124.0 ps, and routed global
 without overflow (repair: setup +0.3 ps, hold +15.0 ps). Its detailed routing, started
 once P22's had ended, was stopped by the kernel's out-of-memory killer while P22's
 sign-off ran (the trial had the higher out-of-memory score), and was started again
-from global routing; it has no routed result in this record.
+from global routing; it has no routed result in this record. That second detailed
+route had reached 40% of its first pass (15,012 violations) when the session that ran
+it ended, and P23 was not run again: run P24 takes 742d670 with the fixes below.
 
+
+P24: port registers at the mean, constraints read on the parasitics that repair uses
+--------------------------------------------------------------------------------------
+
+Two causes of P22's misses were found by reading its final database again:
+
+- Hold at the control inputs. A probe that reads P22's ``6_final.odb`` and the flow's
+  own extraction (``6_final.spef``), one corner loaded and the constraints read after
+  the parasitics, as sign-off orders them, gave the same figures as sign-off: hold
+  -18.17 ps at FF at ``cmt_iter_q[40]`` (sign-off -18.2 ps) and port skew 73.9 ps at
+  FF. The capture clock of that path agreed within 0.1 ps (426.5 ps). The difference
+  lay in the order: ``route_eco.tcl`` read the constraints before its extraction,
+  with no parasitics loaded, and ``at_mean_arrival`` picks the port budgets' reference
+  register on what is loaded. Read so, the constraints picked
+  ``g_bank[0].u_bank.rd_data[28]``, clocked at 389.8 ps at FF (early) once extracted,
+  against sign-off's ``word_q[11]`` at 332.0 ps: the ECO's view of these inputs was
+  58 ps optimistic. The global-route repair had the same fault on a smaller scale: it
+  used the constraints written by the tree step on the placement estimate.
+- Port skew. On P23's tree (placement estimate, M4 clock wires) the west-edge copies
+  behind the far-register buffers ``clk_far_5`` and ``clk_far_6`` were 66 to 70 ps
+  after the port registers' mean.
+
+Commit 709dca4 changes the flow accordingly:
+
+- ``route_eco.tcl`` reads the constraints after its extraction, and
+  ``grt_repair.tcl`` (the global-route step's pre-route hook) reads them again just
+  before timing repair, on the global route's estimate.
+- ``top_clock_post.tcl`` finds the 144 port registers of ``clk`` (endpoints of paths
+  from the functional inputs), and gives those more than 20 ps from the registers'
+  mean, grouped by place, a ``BUFx12f`` of their own fed from the tree net that brings
+  them to the mean, as the register files' drivers are. On P23's tree database a
+  trial of this code left the 144 within -12.7 and +17.9 ps of the mean.
+
+P24 runs from the tree on P20's placement with commits 742d670 and 709dca4 (``make
+top-route THREADS=8 -o build/lsu_tile/floorplan.stamp``). The tree step balanced the
+bands at 561 to 591 ps against tile targets of 578 to 586 ps and gave four groups of
+port registers (60 of 144) their own driver: the groups' means went from 544 to
+601 ps to 576 to 586 ps, against a mean of 579 ps. The repair after the tree left
+setup at -0.06 ps and hold at +15.0 ps (2,884 hold buffers; P22: -8.8 and -124.0 ps).
+Global routing had no overflow, and its repair left setup +0.27 ps and hold +15.0 ps
+(496 hold buffers); it read its reference register at the mean on the global route's
+estimate (``g_queue[5]...word_q[19]``).
+The tree step also left bank 7's register files 13 and 32 ps after their bank
+registers (569 ps), as in P22 and in P23's trial (``top_clock_ahead`` found no net
+early enough near them); hold at their inputs is repaired with buffers, and this is
+not yet changed.
+
+Detailed routing ended with no violation. The routed ECO, now reading its reference
+register on the extracted parasitics, started from setup -46.4 ps and hold -31.4 ps
+(the latter with its 5 ps margin, the control inputs' 10 ps and the tiles' 13 ps;
+P22: -57.2 and -7.6 ps) and left setup +0.41 ps and hold +5.16 ps in its view, with 17
+slew buffers, 91 hold buffers and 151 cells changed in all (330 nets routed again,
+no violation). Detailed routing and the ECO took 2 h 29 min; tree to GDS 3 h 38 min
+(8 threads). The final report, which reads the constraints as written before the
+extraction, read setup -46.5 ps; the threshold ECO swapped 672 cells to SLVT and then
+read setup +25.1 ps and hold +6.5 ps.
+
+The same probe as above on P24's final database (the flow's extraction, one corner a
+session, constraints after parasitics) read, before sign-off ran: setup +25.1 ps and
+hold +21.1 ps at SS, hold +3.4 ps at FF (``cmt_iter_q[37]``), and the 144 port
+registers within -42.5 and +43.5 ps of the mean at SS and -31.8 and +50.0 ps at FF
+(limit 58.8 ps). The typical corner was not probed (the flow has no typical
+library list). On that reading the pending rows for the top's slack and clocks were
+removed before the sign-off run.
+
+Sign-off (``signoff run signoff/tourmalet_lsu.toml -j 7 --record`` on P24, 51 min):
+``SIGNOFF PASS tourmalet_lsu: 29 passed; not applicable: frozen, antenna, rebuilt,
+faults, record``. Figures from its ``report.json``:
+
+- slack: setup +25.1 ps at SS (``u_bist.bist_active`` into bank 7's register-file
+  write address), +161.2 ps at TT, +219.8 ps at FF; hold +21.1 ps at SS, +11.6 ps at
+  TT and +3.4 ps at FF, in both modes at ``ctl_cmt_iter[5]`` into ``cmt_iter_q[37]``
+  (P22: -18.2 ps at FF). The probe's figures above agree with these to 0.01 ps.
+- clocks: port skew 43.8 ps at SS, 48.3 ps at TT and 50.0 ps at FF (limit 58.8 ps),
+  0 of 158 port registers over (P22: 96.2 ps, 40 over); clock slew 50.7 ps at TT
+  (limit 60 ps).
+- power 231.0 mW in the power-virus run; IR drop VDD 1.31% and VSS 1.04% (limit
+  1.9%); DRC, LVS, gate simulation (24 of 24), equivalence, rtl, mutants, coverage and
+  the rest pass.
+
+The project's scripts on P24: ``check_floorplan.py`` 18 of 18; ``slvt_share.py`` top
+2.73% (tile 2.83%); ``scan_shift.py`` passes (40 chains, 58,523 flops, 1,873 shift
+cycles); ``reset_four_state.py --netlist`` passes (6 outputs known for 200 cycles);
+``ir_hierarchy.py`` passes (VDD 2.075%, VSS 1.712%, limit 3%).

@@ -13,30 +13,28 @@ and a March C- memory BIST. Every load returns 8 cycles after it is presented.
 
 The picture is the routed tile of run T7, drawn by the flow's final report and scaled
 with ImageMagick. West is left: requests come in on the west edge, and the bank side
-is on the east edge. The routed top of run P22 is in
+is on the east edge. The routed top of run P24 is in
 `doc/figures/tourmalet_lsu_routed.png` (the flow's final routing picture, 299 by 1,027
 pixels): the eight tiles stacked on the west behind the strip of column-port buffers,
 the top logic's routing in the middle column and the sixteen register files on the
 east edge.
 
-**State: not signed off.** `lsu_tile` gives `SIGNOFF PASS` (run T7 with its
-threshold-voltage ECO, commit 9c2d10b). `tourmalet_lsu` run P22 (the flow of commit
-3ac53e5) is routed and has had a full sign-off run: `SIGNOFF FAIL`, 26 checks passed,
-electrical failed only on its pending row (removed in the commit that records P22),
-and two stay open: hold -18.2 ps at FF on 14 control inputs into the west-edge command
-copies, and port skew 96.2 ps at SS (limit 58.8 ps) at the same registers, whose
-clock reaches them over 130 um of wire from the top-logic column. Setup (+4.1 ps),
-clock slew, slew, DRC, LVS, gate simulation, equivalence, power and IR pass. The
-project's flat timing across the hierarchy also fails (see the table). The RTL is
-frozen at commit 860095c (see below). Since P22, commit 742d670 changed how the tree
-step balances the top against the tiles; that flow has not yet completed a run. These
-figures come from commit e717c8b's records.
+**State: both levels give `SIGNOFF PASS`; issue-level work remains open (see Open
+items).** `lsu_tile` gives `SIGNOFF PASS` (run T7 with its threshold-voltage ECO,
+commit 9c2d10b). `tourmalet_lsu` run P24 (the flow of commit 709dca4, tree to GDS on
+P20's placement) gives `SIGNOFF PASS`, 29 checks passed: setup +25.1 ps at SS, hold
++3.4 ps at FF, port skew 50.0 ps at FF (limit 58.8 ps), clock slew 50.7 ps, DRC, LVS,
+gate simulation, equivalence, power and IR pass. The project's flat timing across the
+hierarchy still read a clock spread over 100 ps on P22; its run on P24 is recorded in
+`runs/top_route.rst` once done. `make signoff` has not been run end to end from a
+clean checkout. The RTL is frozen at commit 860095c (see below). These figures come
+from the records committed with run P24 (the commit after 709dca4 that records it).
 
 ## Targets and results
 
 Tile figures are from `signoff run signoff/lsu_tile.toml` on run T7 after its ECO
 (`runs/tile_signoff.rst`). Top figures are from `signoff run
-signoff/tourmalet_lsu.toml` on run P22 (`runs/top_route.rst`) unless the row says
+signoff/tourmalet_lsu.toml` on run P24 (`runs/top_route.rst`) unless the row says
 otherwise; `runs/signoff.csv` holds both runs' figures. The run table is
 `runs/runs.rst`.
 
@@ -44,27 +42,27 @@ otherwise; `runs/signoff.csv` holds both runs' figures. The run table is
 |---|---|---|---|---|
 | throughput | 8 loads and 8 stores per cycle | 8.0 and 8.0 | bench, `+test=virus` | met |
 | load latency | at most 9 cycles, equal for every load | 8 in every run | bench | met |
-| bench on RTL | all runs pass | 16 of 16 at the top, 15 of 15 at the tile | T7 and P22 sign-off | met |
+| bench on RTL | all runs pass | 16 of 16 at the top, 15 of 15 at the tile | T7 and P24 sign-off | met |
 | tile sign-off | `SIGNOFF PASS` | PASS, 26 checks | T7 | met |
 | tile setup and hold, SS and FF, both modes | 0 ps | setup +3.4 ps, hold +0.9 ps | T7 sign-off | met |
-| top sign-off | `SIGNOFF PASS` | FAIL: 26 passed; electrical failed on its stale pending row; slack and clocks open | P22 | open |
-| top setup at SS | 0 ps | +4.1 ps (drain queue 5's head stamps into queue 6) | P22 sign-off | met |
-| top hold, both modes | 0 ps | -18.2 ps at FF on 14 endpoints, -2.7 ps at TT on 1 (control inputs into the west-edge command copies); +9.6 ps at SS | P22 sign-off | open |
-| top clock slew and port skew | 60 ps; 58.8 ps | clock slew 49.9 ps; port skew 96.2 ps at SS on 40 of 158 port registers | P22 sign-off | open |
-| top slew and capacitance | 320 ps; Liberty | pass at every corner | P22 sign-off | met |
-| gate simulation | every run on both netlists, four starts | tile 24 of 24; top 24 of 24 | T7 and P22 sign-off | met |
+| top sign-off | `SIGNOFF PASS` | PASS, 29 checks | P24 | met |
+| top setup at SS | 0 ps | +25.1 ps (BIST state into bank 7's register-file write address) | P24 sign-off | met |
+| top hold, both modes | 0 ps | +3.4 ps at FF, +11.6 ps at TT, +21.1 ps at SS (`ctl_cmt_iter[5]` into `cmt_iter_q[37]`) | P24 sign-off | met |
+| top clock slew and port skew | 60 ps; 58.8 ps | clock slew 50.7 ps; port skew 43.8 ps at SS, 48.3 ps at TT, 50.0 ps at FF, 0 of 158 over | P24 sign-off | met |
+| top slew and capacitance | 320 ps; Liberty | pass at every corner | P24 sign-off | met |
+| gate simulation | every run on both netlists, four starts | tile 24 of 24; top 24 of 24 | T7 and P24 sign-off | met |
 | coverage | 90% of lines and branches | tile 100% and 98.5%; top 100% and 99.4% | T7 and P22 sign-off | met |
 | mutants | 26 of 30, 14 of 20 control | tile 29 of 30, 17 of 20 control; top passes (3 control survivors) | T7 and P22 sign-off | met |
-| DRC and LVS | no error beyond a stock block's | tile and top pass (metal traced to pins) | T7 and P22 sign-off | met |
-| static IR drop inside a level | 1.9% at measured power (top), 0.5% (tile) | tile 0.35% VDD, 0.33% VSS; top VDD 1.42%, VSS 1.05% | T7 and P22 sign-off | met |
-| static IR drop at 1.25 x power, whole block | 3% per rail | VDD 2.21%, VSS 1.72% | `scripts/ir_hierarchy.py` on P22 | met |
-| power, power-virus run | | tile 10.69 mW, top 232.8 mW with its tiles | T7 and P22 sign-off | measured |
+| DRC and LVS | no error beyond a stock block's | tile and top pass (metal traced to pins) | T7 and P24 sign-off | met |
+| static IR drop inside a level | 1.9% at measured power (top), 0.5% (tile) | tile 0.35% VDD, 0.33% VSS; top VDD 1.31%, VSS 1.04% | T7 and P24 sign-off | met |
+| static IR drop at 1.25 x power, whole block | 3% per rail | VDD 2.08%, VSS 1.71% | `scripts/ir_hierarchy.py` on P24 | met |
+| power, power-virus run | | tile 10.69 mW, top 231.0 mW with its tiles | T7 and P24 sign-off | measured |
 | tile utilisation | 56% | 55.9% routed | floorplan check on T7 | met |
-| top floorplan check | every item | 18 of 18 on sign-off's final database | `scripts/check_floorplan.py` on P22 | met |
+| top floorplan check | every item | 18 of 18 on sign-off's final database | `scripts/check_floorplan.py` on P24 | met |
 | scan chains | every register but the reset synchronisers on a chain | tile 4 chains of 1,552 and 1,553; top 40 chains | floorplan check | met |
-| scan shift simulation | every chain of each final netlist | tile passes (4 chains); top passes on P22's final netlist (40 chains, 58,523 flops with the tiles') | `scripts/scan_shift.py` | met |
-| four-state reset simulation | no control output unknown after reset | RTL of both levels and both final netlists pass (top netlist of P22) | `scripts/reset_four_state.py` | met |
-| SLVT share | at most 25% per level | tile 2.83%, top 3.25% | `scripts/slvt_share.py` on T7 and P22 | met |
+| scan shift simulation | every chain of each final netlist | tile passes (4 chains); top passes on P24's final netlist (40 chains, 58,523 flops with the tiles') | `scripts/scan_shift.py` | met |
+| four-state reset simulation | no control output unknown after reset | RTL of both levels and both final netlists pass (top netlist of P24) | `scripts/reset_four_state.py` | met |
+| SLVT share | at most 25% per level | tile 2.83%, top 2.73% | `scripts/slvt_share.py` on T7 and P24 | met |
 | channels between tiles | at most 10 um | 5.67 um | floorplan | met |
 | flat timing and clock skew across the hierarchy | 0 ps; 100 ps | tile alone (T7): setup +3.4 ps, hold +0.9 ps, spread 41.7 ps; top with its tiles (P22): setup +4.1 ps, hold +2.9 ps (the miss inside tile 3 on P21 is gone), spread 189.5 ps at SS from a register file (475.7 ps) to `cmt_iter_q[6]` (665.3 ps); flat timing does not show the control-input hold miss that sign-off reports, and its port constraints were not compared with sign-off's | `scripts/flat_timing.tcl` | open at the top |
 | tile cells | about 24,000 | 25,821 at synthesis (about 24,300 without buffers) | synthesis | met |
@@ -84,25 +82,26 @@ They are the maps from before any hot-spot work.
 
 The misses stand in `signoff/pending` with their figures and causes:
 
-- West-edge command copies: the copies `cmt_iter_q`, `sq_iter_q` and their valid bits
-  sit at the west edge, and the top's tree reaches them only over wires of about
-  130 um from the top-logic column. On P22 sign-off clocks them up to 96 ps after the
-  port registers' mean at SS (port skew, limit 58.8 ps) and misses hold on 14 of their
-  control inputs at FF by up to 18.2 ps, which the flow's own extraction read at
-  15 ps or more. The fix this leads to, a clock branch of their own balanced against
-  the port registers' mean, is not in the flow yet.
-- Clock balance across the hierarchy: on P21 the top's registers came out about 45 ps
-  early against the tiles' (flat timing), from the tree step's clock-wire estimate
-  (51 ohm/um, where the routed wires read like M4) and from balancing late band
-  arrivals against the tile view's mean insertion. Commit 742d670 changes both; a
-  trial from the tree to global routing on P21's placement closed setup and hold at
-  both stages, but the run to GDS and its sign-off have not yet been done. The flat
-  hold miss inside tile 3 on P21 came from the same skew.
-- The tile's fast view reads hold at its inputs about 13 ps better than flat timing
-  through its netlist; the reason is not yet known. The routed ECO keeps that margin
-  at the tiles' inputs (commit 3ac53e5).
+- Clock spread across the hierarchy (project's flat timing, 100 ps): 189.5 ps at SS
+  on P22, from a register file (clocked 50 ps ahead of its bank registers by design)
+  to a west-edge command copy. P24 moved the command copies to the registers' mean
+  and the top's registers later against the tiles; flat timing on P24 is recorded in
+  `runs/top_route.rst`. Bank 7's register files are still clocked after their bank
+  registers (13 and 32 ps at the tree step), as in P22.
+- The tile's timing views carry no on-chip-variation derate: written on run T7 with
+  the SDC's 5% derates and again with them unset, the fast views were identical byte
+  for byte. The top's sign-off therefore reads hold at the tiles' inputs about 13 ps
+  better than flat timing (5% of the tile's clock insertion and input paths). The
+  routed ECO keeps that margin at the tiles' clock pins (commit 3ac53e5), and flat
+  timing checks it.
+- Flat timing counts port budgets from the mean over every register of the flat
+  design, the tiles' included, so its port constraints differ from the top sign-off's
+  (mean over the top's own registers); by reasoning, not yet compared path by path.
+- The threshold-voltage ECO (`flow/vt_eco.tcl`, shared with the tile) still reads the
+  constraints before the parasitics; it swaps cells for setup only, and sign-off
+  reads hold after it.
 - `make signoff` has not been run end to end in one command. This state's stages ran
-  one by one, as `runs/` records. P20 to P22 ran without rerunning the tile, whose
+  one by one, as `runs/` records. P20 to P24 ran without rerunning the tile, whose
   floorplan output is unchanged by the commits since it was built: the floorplan
   script, run again on the tile, wrote the same two files (see `runs/top_route.rst`).
 - Three top mutants and four tile mutants survived the last mutant runs that were
@@ -111,9 +110,9 @@ The misses stand in `signoff/pending` with their figures and causes:
   high) or that no legal stimulus reaches.
 
 The RTL is frozen at commit 860095c: `rtl/` has not changed since, and the runs after
-it (T7, P19 to P22) changed only flow, constraints and scripts. On it the bench passes
+it (T7, P19 to P24) changed only flow, constraints and scripts. On it the bench passes
 16 of 16 runs at the top and 15 of 15 at the tile, coverage and mutants pass at both
-levels, and P22's final netlists passed every gate-level run with BIST.
+levels, and P24's final netlists passed every gate-level run with BIST.
 
 ## Using the repository
 
