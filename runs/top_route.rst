@@ -749,3 +749,7 @@ The project's scripts on P24: ``check_floorplan.py`` 18 of 18; ``slvt_share.py``
 2.73% (tile 2.83%); ``scan_shift.py`` passes (40 chains, 58,523 flops, 1,873 shift
 cycles); ``reset_four_state.py --netlist`` passes (6 outputs known for 200 cycles);
 ``ir_hierarchy.py`` passes (VDD 2.075%, VSS 1.712%, limit 3%).
+``flat_timing.tcl`` fails on the clock spread alone: setup +16.9 ps at SS, hold
++3.1 ps at FF (inside tile 5), spread 150.5 ps at SS and 122.2 ps at FF (P22: 189.5
+and 153.2 ps). The spread counts every clock pin, the register files' included; the
+registers that set it were not yet read from this run.

@@ -25,8 +25,7 @@ commit 9c2d10b). `tourmalet_lsu` run P24 (the flow of commit 709dca4, tree to GD
 P20's placement) gives `SIGNOFF PASS`, 29 checks passed: setup +25.1 ps at SS, hold
 +3.4 ps at FF, port skew 50.0 ps at FF (limit 58.8 ps), clock slew 50.7 ps, DRC, LVS,
 gate simulation, equivalence, power and IR pass. The project's flat timing across the
-hierarchy still read a clock spread over 100 ps on P22; its run on P24 is recorded in
-`runs/top_route.rst` once done. `make signoff` has not been run end to end from a
+hierarchy fails on P24 on clock spread alone (150.5 ps at SS, limit 100 ps). `make signoff` has not been run end to end from a
 clean checkout. The RTL is frozen at commit 860095c (see below). These figures come
 from the records committed with run P24 (the commit after 709dca4 that records it).
 
@@ -64,7 +63,7 @@ otherwise; `runs/signoff.csv` holds both runs' figures. The run table is
 | four-state reset simulation | no control output unknown after reset | RTL of both levels and both final netlists pass (top netlist of P24) | `scripts/reset_four_state.py` | met |
 | SLVT share | at most 25% per level | tile 2.83%, top 2.73% | `scripts/slvt_share.py` on T7 and P24 | met |
 | channels between tiles | at most 10 um | 5.67 um | floorplan | met |
-| flat timing and clock skew across the hierarchy | 0 ps; 100 ps | tile alone (T7): setup +3.4 ps, hold +0.9 ps, spread 41.7 ps; top with its tiles (P22): setup +4.1 ps, hold +2.9 ps (the miss inside tile 3 on P21 is gone), spread 189.5 ps at SS from a register file (475.7 ps) to `cmt_iter_q[6]` (665.3 ps); flat timing does not show the control-input hold miss that sign-off reports, and its port constraints were not compared with sign-off's | `scripts/flat_timing.tcl` | open at the top |
+| flat timing and clock skew across the hierarchy | 0 ps; 100 ps | tile alone (T7): setup +3.4 ps, hold +0.9 ps, spread 41.7 ps; top with its tiles (P24): setup +16.9 ps, hold +3.1 ps, clock spread 150.5 ps at SS and 122.2 ps at FF (P22: 189.5 ps), register files included | `scripts/flat_timing.tcl` | open at the top |
 | tile cells | about 24,000 | 25,821 at synthesis (about 24,300 without buffers) | synthesis | met |
 | top cells | 34,000 locked | 39,095 at synthesis | P22 sign-off | see below |
 
@@ -85,8 +84,9 @@ The misses stand in `signoff/pending` with their figures and causes:
 - Clock spread across the hierarchy (project's flat timing, 100 ps): 189.5 ps at SS
   on P22, from a register file (clocked 50 ps ahead of its bank registers by design)
   to a west-edge command copy. P24 moved the command copies to the registers' mean
-  and the top's registers later against the tiles; flat timing on P24 is recorded in
-  `runs/top_route.rst`. Bank 7's register files are still clocked after their bank
+  and the top's registers later against the tiles: 150.5 ps at SS and 122.2 ps at
+  FF, setup +16.9 ps and hold +3.1 ps. Which registers set P24's spread was not yet
+  read. Bank 7's register files are still clocked after their bank
   registers (13 and 32 ps at the tree step), as in P22.
 - The tile's timing views carry no on-chip-variation derate: written on run T7 with
   the SDC's 5% derates and again with them unset, the fast views were identical byte
