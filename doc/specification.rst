@@ -365,6 +365,20 @@ clock pins, fed from the tree net whose arrival is nearest that target, because 
 two 25 fF clock pins would slow a leaf of the tree. The project's flat timing and skew
 scripts measure the offset.
 
+The tree builder balances each band only coarsely, and the routed trunk does not
+reach the eight tile pins at exactly the same time. The clock is therefore balanced
+once more on the extracted, detail-routed top. Every leaf driver whose registers are
+clocked more than 12 ps before the earliest tile's registers (its clock pin plus the
+tile's insertion delay) gets BUFx4f delay buffers at its input, up to that arrival. A
+register file more than 72 ps ahead of its bank registers is delayed to 60 ps ahead.
+No clock is made earlier. The new clock cells are routed and the design is extracted
+again before the timing repair that follows.
+
+Skew across the hierarchy is the spread of clock arrival over every register of
+the flat design, the tiles' included, with each register file counted at its
+arrival plus the planned 50 ps lead. The spread must stay within 100 ps at SS and
+at FF, for late and early arrivals alike.
+
 Every clock gate is an integrated clock gate behind the clock-gate wrapper,
 and ``scan_en`` opens every gate in ``shift``.
 

@@ -30,6 +30,12 @@ set out [file normalize [setting FLAT_OUT build/hier/flat_timing/$level]]
 set skew_limit_ps 100.0
 set tile_count 8
 
+# Planned clock lead of the register files
+# The clock plan runs each register file about 50 ps ahead of its bank registers, so the
+# spread counts a register file's arrival plus this lead.
+set macro_lead_ps 50.0
+set macro_cell fakeregfile_128x64
+
 # Capture a report
 proc capture {script} {
   sta::redirect_string_begin
@@ -225,12 +231,15 @@ proc run_session {corner mode} {
 
   # Measure clock arrival at every register
   # The spread counts each register's clock pin at its active edge, with the late derate
-  # (latest minus earliest late arrival) and with the early one. The figure with OCV takes
-  # the latest late arrival against the earliest early one and is printed for reference.
+  # (latest minus earliest late arrival) and with the early one, each register file at
+  # its arrival plus the planned lead. The figure with OCV takes the latest late arrival
+  # against the earliest early one, and the raw figure counts the register files at their
+  # arrival; both are printed for reference.
   foreach clock [all_clocks] {
     set name [get_name $clock]
     set late {}
     set early {}
+    set raw_late {}
     foreach pin [all_registers -clock $name -clock_pins] {
       set vertex [lindex [$pin vertices] 0]
       set edges [$vertex out_edge_iterator]
@@ -248,6 +257,11 @@ proc run_session {corner mode} {
       if {![string is double -strict $max] || ![string is double -strict $min]} {
         error "no clock arrival at [get_full_name $pin]"
       }
+      lappend raw_late $max
+      if {[get_property [get_cells -of_objects $pin] ref_name] eq $::macro_cell} {
+        set max [expr {$max + $::macro_lead_ps}]
+        set min [expr {$min + $::macro_lead_ps}]
+      }
       lappend late [list $max [get_full_name $pin]]
       lappend early [list $min [get_full_name $pin]]
     }
@@ -260,12 +274,15 @@ proc run_session {corner mode} {
     set late_spread [expr {[lindex $late end 0] - [lindex $late 0 0]}]
     set early_spread [expr {[lindex $early end 0] - [lindex $early 0 0]}]
     set ocv_spread [expr {[lindex $late end 0] - [lindex $early 0 0]}]
+    set raw_late [lsort -real $raw_late]
+    set raw_spread [expr {[lindex $raw_late end] - [lindex $raw_late 0]}]
     puts [format "flat_timing: clock %s at %d registers, late arrival %.1f to %.1f ps (%s to %s)" \
       $name [llength $late] [lindex $late 0 0] [lindex $late end 0] [lindex $late 0 1] [lindex $late end 1]]
-    puts [format "flat_timing: clock %s spread %.1f ps late, %.1f ps early, %.1f ps with OCV" \
-      $name $late_spread $early_spread $ocv_spread]
+    puts [format "flat_timing: clock %s spread %.1f ps late, %.1f ps early, %.1f ps with OCV, %.1f ps late without the register files' lead" \
+      $name $late_spread $early_spread $ocv_spread $raw_spread]
     puts $result "skew_$name [expr {max($late_spread, $early_spread)}]"
     puts $result "ocv_skew_$name $ocv_spread"
+    puts $result "raw_skew_$name $raw_spread"
     puts $result "registers_$name [llength $late]"
   }
 

@@ -1,10 +1,11 @@
 # Timing ECO on the detail-routed top, inside the router's session
 
 # Sourced by the flow's detailed-routing step right after detailed_route
-# (POST_DETAIL_ROUTE_TCL). It extracts the routed design, repairs slew and capacitance,
-# then setup, then hold against the extracted parasitics, places the new and resized
-# cells without moving any other, and routes their nets again with the router that
-# still holds the routed design, so that it routes only what changed.
+# (POST_DETAIL_ROUTE_TCL). It extracts the routed design and balances the clock
+# (clock_eco.tcl), routes the new clock cells and extracts again. Then it repairs slew
+# and capacitance, then setup, then hold against the extracted parasitics, places the
+# new and resized cells without moving any other, and routes their nets again with the
+# router that still holds the routed design, so that it routes only what changed.
 #
 # Why here: in run P20 the repair after global routing left hold at -18.7 ps at SS once
 # the design was routed (the drain queues' entry registers sit behind their clock gates'
@@ -32,13 +33,85 @@ set cap_margin [::route_eco_setting ROUTE_ECO_CAP_MARGIN 10]
 # Keep the routed database as it stands before the ECO
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
 
-# Extract the routed design
+# Extract the routed design and annotate every corner
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_2_route_eco_input.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_eco_input.spef
+proc ::route_eco_extract {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
 }
+
+# Note every cell and its master
+proc ::route_eco_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [[$inst getMaster] getName]
+  }
+  return $cells
+}
+
+# Place the new and resized cells and route their nets again
+# Every other placed cell is locked for the legaliser, then released again. The changed
+# cells' nets lose their wires, so that no old wire joins a net that a new buffer split.
+proc ::route_eco_route_changed {before} {
+  set block [ord::get_db_block]
+  set changed {}
+  set changed_names {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+      dict set changed_names $name 1
+    }
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_names [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_route -end_incremental
+  set nets {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "route_eco: [llength $changed] cells new or resized, [dict size $nets] nets to route again"
+  if {[dict size $nets] > 0} {
+    detailed_route {*}$::all_args
+  }
+}
+::route_eco_extract $::env(RESULTS_DIR)/5_2_route_clock_input.spef
+
+# Balance the clock on the extracted arrivals
+# The constraints are read first, with the tree built, for the clock's propagation.
+set ::clock_tree_built 1
+read_sdc $::env(LSU_SDC)
+set before [::route_eco_cells]
+global_route -start_incremental
+source [file join [file dirname [info script]] clock_eco.tcl]
+::route_eco_route_changed $before
+
+# Extract the design with its balanced clock
+::route_eco_extract $::env(RESULTS_DIR)/5_2_route_eco_input.spef
 
 # Read the constraints again on the extracted parasitics
 # The port budgets count from a reference register that the constraints pick, the one
@@ -49,7 +122,6 @@ foreach corner $::env(CORNERS) {
 # clocks at 389.8 ps at FF (early), against sign-off's reference at 332.0 ps; the
 # capture clock of the control inputs' worst hold path agreed within 0.1 ps. That is
 # why this repair left those inputs at +15 ps or more and sign-off read -18.2 ps.
-set ::clock_tree_built 1
 read_sdc $::env(LSU_SDC)
 
 # Hold margin at the control inputs
@@ -60,9 +132,10 @@ set_input_delay {*}[at_mean_arrival clk] -min [expr {-$input_hold_margin}] [get_
 # Hold margin at the tiles' inputs
 # The tile's fast view read hold at its inputs 12.8 ps better than flat timing through
 # the tile's netlist and parasitics (run P21: +12.1 ps against -0.7 ps at
-# g_col[3].u_tile/xb_rd_data[52] at FF); why the view reads better is not yet known.
-# The tiles' clock pins take that much more than the SDC's 8 ps of hold uncertainty
-# during the repair below. On P21's layout 17 tile inputs had less than 18 ps.
+# g_col[3].u_tile/xb_rd_data[52] at FF), because write_timing_model leaves out the
+# SDC's 5% derates (views written with and without them are identical). The tiles'
+# clock pins take that much more than the SDC's 8 ps of hold uncertainty during the
+# repair below. On P21's layout 17 tile inputs had less than 18 ps.
 set tile_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == lsu_tile" *] -filter "name == clk"]
 set_clock_uncertainty -hold [expr {8 + $tile_hold_margin}] $tile_clock_pins
 puts "route_eco: before repair"
@@ -70,13 +143,8 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
-# Note every cell and its master
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
-
 # Repair slew and capacitance, then setup, then hold
+set before [::route_eco_cells]
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 # In run P21 four pins that this repair left under the 320 ps limit read 342 ps at SS
@@ -84,55 +152,4 @@ set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
-
-# Find the new and the resized cells
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  }
-}
-puts "route_eco: [llength $changed] cells new or resized"
-
-# Legalise only the changed cells
-# Every other placed cell is locked for the legaliser, then released again.
-set changed_names {}
-foreach inst $changed {
-  dict set changed_names [$inst getName] 1
-}
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_names [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_route -end_incremental
-
-# Route the changed cells' nets again
-# Their wires go, so that no old wire joins a net that a new buffer split.
-set nets {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "route_eco: [llength $changed] cells changed, [dict size $nets] nets to route again"
-if {[dict size $nets] > 0} {
-  detailed_route {*}$::all_args
-}
+::route_eco_route_changed $before
