@@ -373,3 +373,14 @@ that decided something.
      - 0 (detailed route), drc passes
      - 7,456.8 (top cells only)
      - ``top_route.rst``
+   * - P25
+     - 0459b95
+     - tourmalet_lsu
+     - detailed route to GDS from P24's global route with the clock balanced on the routed top, full sign-off run (SIGNOFF PASS)
+     - +0.009 signed off (SS)
+     - 0
+     - +5.0 signed off (FF)
+     - 0
+     - 0 (detailed route), drc passes
+     - 7,470.2 (top cells only)
+     - ``top_route.rst``
