@@ -46,6 +46,8 @@ $(TOP)/floorplan.stamp: stamps $(TILE)/lsu_tile.lef
 	  $(LSU_ROOT)/constraints/tourmalet_lsu.sdc $(TILE)/lsu_tile.lef
 $(TOP)/place.stamp: stamps
 	@$(STAMP) $@ $(LSU_ROOT)/flow/report_place.tcl $(LSU_ROOT)/flow/scan_stitch.tcl $(LSU_ROOT)/flow/scan_repeaters.tcl $(LSU_ROOT)/flow/tourmalet_lsu/place_repair.tcl $(LSU_ROOT)/flow/tourmalet_lsu/repair_design.tcl $(LSU_ROOT)/flow/tourmalet_lsu/config.mk
+$(TOP)/final.stamp: stamps
+	@$(STAMP) $@ $(LSU_ROOT)/flow/tourmalet_lsu/setup_eco.tcl
 $(TOP)/route.stamp: stamps $(TILE)/lsu_tile.lef
 	@$(STAMP) $@ $(LSU_ROOT)/flow/top_clock.tcl $(LSU_ROOT)/flow/top_clock_post.tcl $(LSU_ROOT)/flow/tourmalet_lsu/tree_buffers.tcl $(LSU_ROOT)/flow/post_cts.tcl \
 	  $(LSU_ROOT)/flow/tourmalet_lsu/route.mk $(LSU_ROOT)/flow/tourmalet_lsu/repair_design.tcl $(LSU_ROOT)/flow/tourmalet_lsu/grt_repair.tcl $(LSU_ROOT)/flow/tourmalet_lsu/route_eco.tcl $(LSU_ROOT)/flow/tourmalet_lsu/clock_eco.tcl $(LSU_ROOT)/flow/vt_eco.tcl \
@@ -62,7 +64,7 @@ tile-views: $(TILE)/lsu_tile.lef
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
 top-place: $(TOP)/placed.odb
-top-route: $(TOP)/routed.odb
+top-route: $(TOP)/final.odb
 top-views: $(TOP)/tourmalet_lsu.lef
 
 # Tile synthesis
@@ -152,8 +154,18 @@ $(TOP)/routed.odb: $(TOP)/placed.odb $(TOP)/route.stamp
 	$(TOP_ORFS) do-gds
 	cp $(TOP)/$(call RESULTS,tourmalet_lsu)/6_final.odb $@
 
+# Top setup ECO on the routed database
+# A stage of its own, with its own stamp, so that a change to it reruns only this step
+# and the GDS. It starts from the routed database each time, swaps the cells of the setup
+# paths within its margin to SLVT and writes the GDS again; the parasitics stay valid.
+$(TOP)/final.odb: $(TOP)/routed.odb $(TOP)/final.stamp
+	cp $(TOP)/routed.odb $(TOP)/$(call RESULTS,tourmalet_lsu)/6_final.odb
+	$(TOP_ORFS) RUN_SCRIPT=$(LSU_ROOT)/flow/tourmalet_lsu/setup_eco.tcl run
+	$(TOP_ORFS) do-gds
+	cp $(TOP)/$(call RESULTS,tourmalet_lsu)/6_final.odb $@
+
 # Top views for chip integration
-$(TOP)/tourmalet_lsu.lef: $(TOP)/routed.odb $(TILE)/views.stamp
+$(TOP)/tourmalet_lsu.lef: $(TOP)/final.odb $(TILE)/views.stamp
 	$(TOP_ORFS) CORNERS=slow VIEW_SOURCE=6_final RUN_SCRIPT=$(LSU_ROOT)/flow/write_views.tcl run
 	$(TOP_ORFS) CORNERS=fast VIEW_SOURCE=6_final RUN_SCRIPT=$(LSU_ROOT)/flow/write_views.tcl run
 	$(TOP_ORFS) CORNERS=typical VIEW_SOURCE=6_final RUN_SCRIPT=$(LSU_ROOT)/flow/write_views.tcl run
