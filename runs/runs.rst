@@ -384,3 +384,14 @@ that decided something.
      - 0 (detailed route), drc passes
      - 7,470.2 (top cells only)
      - ``top_route.rst``
+   * - P26
+     - a5af331
+     - tourmalet_lsu
+     - setup ECO stage on P25's routed database (81 cells to SLVT, routing unchanged), GDS, full sign-off run (SIGNOFF PASS)
+     - +30.2 signed off (SS)
+     - 0
+     - +5.0 signed off (FF)
+     - 0
+     - 0 (detailed route), drc passes
+     - 7,470.2 (top cells only)
+     - ``top_route.rst``

@@ -26,8 +26,8 @@ tourmalet_lsu,hold_slack_ns,0.005012
 tourmalet_lsu,load_latency_spread,0
 tourmalet_lsu,max_delays_ns,1.176
 tourmalet_lsu,period_ns,1.176
-tourmalet_lsu,power_mw,231.154
-tourmalet_lsu,setup_slack_ns,9e-06
+tourmalet_lsu,power_mw,231.158
+tourmalet_lsu,setup_slack_ns,0.030223
 tourmalet_lsu,synth_cells,39095
 tourmalet_lsu,timed_endpoints,44882
 tourmalet_lsu,wire_length_um,811441

@@ -15,28 +15,28 @@ The picture is the routed tile of run T7, drawn by the flow's final report and s
 with ImageMagick. West is left: requests come in on the west edge, and the bank side
 is on the east edge. The routed top of run P25 is in
 `doc/figures/tourmalet_lsu_routed.png` (the flow's final routing picture, 299 by 1,027
-pixels): the eight tiles stacked on the west behind the strip of column-port buffers,
-the top logic's routing in the middle column and the sixteen register files on the
-east edge.
+pixels; run P26 changed only cell flavours on that routing): the eight tiles stacked
+on the west behind the strip of column-port buffers, the top logic's routing in the
+middle column and the sixteen register files on the east edge.
 
-**State: both levels give `SIGNOFF PASS`; issue-level work remains open (see Open
-items).** `lsu_tile` gives `SIGNOFF PASS` (run T7 with its threshold-voltage ECO,
-commit 9c2d10b). `tourmalet_lsu` run P25 (the flow of commit 0459b95: P24's tree and
-global route, then detailed routing with the clock balanced on the routed top) gives
-`SIGNOFF PASS`, 29 checks passed: setup +0.009 ps at SS, hold +5.0 ps at FF, port skew
+**State: both levels give `SIGNOFF PASS`, and every project check passes; `make
+signoff` has not been run end to end from a clean checkout (see Open items).**
+`lsu_tile` gives `SIGNOFF PASS` (run T7 with its threshold-voltage ECO, commit
+9c2d10b). `tourmalet_lsu` run P26 (the flow of commit a5af331: run P25's routed top,
+whose clock was balanced on the routed design, then the top's setup ECO stage) gives
+`SIGNOFF PASS`, 29 checks passed: setup +30.2 ps at SS, hold +5.0 ps at FF, port skew
 50.2 ps at FF (limit 58.8 ps), clock slew 41.5 ps, DRC, LVS, gate simulation,
-equivalence, power and IR pass. The project's flat timing across the hierarchy meets
-the clock spread on P25 (97.3 ps at SS, 91.3 ps at FF, limit 100 ps) and fails on
-setup (-11.9 ps at SS on a control input path, see Open items). `make signoff` has not
-been run end to end from a clean checkout. The RTL is frozen at commit 860095c (see
-below). These figures come from the records committed with run P25 (the commit after
-0459b95 that records it).
+equivalence, power and IR pass. The project's flat timing across the hierarchy passes
+on P26: setup +16.9 ps at SS, hold +3.1 ps at FF, clock spread 97.3 ps at SS and 91.3
+ps at FF (limit 100 ps). The RTL is frozen at commit 860095c (see below). These
+figures come from the records committed with run P26 (the commit after a5af331 that
+records it).
 
 ## Targets and results
 
 Tile figures are from `signoff run signoff/lsu_tile.toml` on run T7 after its ECO
 (`runs/tile_signoff.rst`). Top figures are from `signoff run
-signoff/tourmalet_lsu.toml` on run P25 (`runs/top_route.rst`) unless the row says
+signoff/tourmalet_lsu.toml` on run P26 (`runs/top_route.rst`) unless the row says
 otherwise; `runs/signoff.csv` holds both runs' figures. The run table is
 `runs/runs.rst`.
 
@@ -44,30 +44,30 @@ otherwise; `runs/signoff.csv` holds both runs' figures. The run table is
 |---|---|---|---|---|
 | throughput | 8 loads and 8 stores per cycle | 8.0 and 8.0 | bench, `+test=virus` | met |
 | load latency | at most 9 cycles, equal for every load | 8 in every run | bench | met |
-| bench on RTL | all runs pass | 16 of 16 at the top, 15 of 15 at the tile | T7 and P25 sign-off | met |
+| bench on RTL | all runs pass | 16 of 16 at the top, 15 of 15 at the tile | T7 and P26 sign-off | met |
 | tile sign-off | `SIGNOFF PASS` | PASS, 26 checks | T7 | met |
 | tile setup and hold, SS and FF, both modes | 0 ps | setup +3.4 ps, hold +0.9 ps | T7 sign-off | met |
-| top sign-off | `SIGNOFF PASS` | PASS, 29 checks | P25 | met |
-| top setup at SS | 0 ps | +0.009 ps (`ctl_cmt_iter[1]` into `cmt_iter_q[57]`, an input path of buffers) | P25 sign-off | met, no margin |
-| top hold, both modes | 0 ps | +5.0 ps at FF, +11.1 ps at TT, +20.9 ps at SS | P25 sign-off | met |
-| top clock slew and port skew | 60 ps; 58.8 ps | clock slew 41.5 ps; port skew 42.6 ps at SS, 48.1 ps at TT, 50.2 ps at FF, 0 of 158 over | P25 sign-off | met |
-| top slew and capacitance | 320 ps; Liberty | pass at every corner | P25 sign-off | met |
-| gate simulation | every run on both netlists, four starts | tile 24 of 24; top 24 of 24 | T7 and P25 sign-off | met |
+| top sign-off | `SIGNOFF PASS` | PASS, 29 checks | P26 | met |
+| top setup at SS | 0 ps | +30.2 ps (drain queue 1 head stamp into a clock-gate enable; worst port path +35.8 ps) | P26 sign-off | met |
+| top hold, both modes | 0 ps | +5.0 ps at FF, +11.1 ps at TT, +20.9 ps at SS | P26 sign-off | met |
+| top clock slew and port skew | 60 ps; 58.8 ps | clock slew 41.5 ps; port skew 42.6 ps at SS, 48.1 ps at TT, 50.2 ps at FF, 0 of 158 over | P26 sign-off | met |
+| top slew and capacitance | 320 ps; Liberty | pass at every corner | P26 sign-off | met |
+| gate simulation | every run on both netlists, four starts | tile 24 of 24; top 24 of 24 | T7 and P26 sign-off | met |
 | coverage | 90% of lines and branches | tile 100% and 98.5%; top 100% and 99.4% | T7 and P22 sign-off | met |
 | mutants | 26 of 30, 14 of 20 control | tile 29 of 30, 17 of 20 control; top passes (3 control survivors) | T7 and P22 sign-off | met |
-| DRC and LVS | no error beyond a stock block's | tile and top pass (metal traced to pins) | T7 and P25 sign-off | met |
-| static IR drop inside a level | 1.9% at measured power (top), 0.5% (tile) | tile 0.35% VDD, 0.33% VSS; top VDD 1.32%, VSS 1.04% | T7 and P25 sign-off | met |
-| static IR drop at 1.25 x power, whole block | 3% per rail | VDD 2.08%, VSS 1.71% | `scripts/ir_hierarchy.py` on P25 | met |
-| power, power-virus run | | tile 10.69 mW, top 231.2 mW with its tiles | T7 and P25 sign-off | measured |
+| DRC and LVS | no error beyond a stock block's | tile and top pass (metal traced to pins) | T7 and P26 sign-off | met |
+| static IR drop inside a level | 1.9% at measured power (top), 0.5% (tile) | tile 0.35% VDD, 0.33% VSS; top VDD 1.32%, VSS 1.04% | T7 and P26 sign-off | met |
+| static IR drop at 1.25 x power, whole block | 3% per rail | VDD 2.08%, VSS 1.71% | `scripts/ir_hierarchy.py` on P26 | met |
+| power, power-virus run | | tile 10.69 mW, top 231.2 mW with its tiles | T7 and P26 sign-off | measured |
 | tile utilisation | 56% | 55.9% routed | floorplan check on T7 | met |
-| top floorplan check | every item | 18 of 18 on sign-off's final database | `scripts/check_floorplan.py` on P25 | met |
+| top floorplan check | every item | 18 of 18 on sign-off's final database | `scripts/check_floorplan.py` on P26 | met |
 | scan chains | every register but the reset synchronisers on a chain | tile 4 chains of 1,552 and 1,553; top 40 chains | floorplan check | met |
-| scan shift simulation | every chain of each final netlist | tile passes (4 chains); top passes on P25's final netlist (40 chains, 58,523 flops with the tiles') | `scripts/scan_shift.py` | met |
-| four-state reset simulation | no control output unknown after reset | RTL of both levels and both final netlists pass (top netlist of P25) | `scripts/reset_four_state.py` | met |
-| SLVT share | at most 25% per level | tile 2.83%, top 2.52% | `scripts/slvt_share.py` on T7 and P25 | met |
+| scan shift simulation | every chain of each final netlist | tile passes (4 chains); top passes on P26's final netlist (40 chains, 58,523 flops with the tiles') | `scripts/scan_shift.py` | met |
+| four-state reset simulation | no control output unknown after reset | RTL of both levels and both final netlists pass (top netlist of P26) | `scripts/reset_four_state.py` | met |
+| SLVT share | at most 25% per level | tile 2.83%, top 2.68% | `scripts/slvt_share.py` on T7 and P26 | met |
 | channels between tiles | at most 10 um | 5.67 um | floorplan | met |
-| clock skew across the hierarchy | 100 ps | tile alone (T7): 41.7 ps; top with its tiles (P25): 97.3 ps at SS, 91.3 ps at FF, register files counted at their arrival plus the planned 50 ps lead (121.4 and 109.1 ps without it; P24: 138.3 and 113.5 ps) | `scripts/flat_timing.tcl` | met, 2.7 ps margin |
-| flat timing across the hierarchy | 0 ps | tile alone (T7): setup +3.4 ps, hold +0.9 ps; top with its tiles (P25): setup -11.9 ps at SS, hold +3.1 ps | `scripts/flat_timing.tcl` | open at the top |
+| clock skew across the hierarchy | 100 ps | tile alone (T7): 41.7 ps; top with its tiles (P26, as P25): 97.3 ps at SS, 91.3 ps at FF, register files counted at their arrival plus the planned 50 ps lead (121.4 and 109.1 ps without it; P24: 138.3 and 113.5 ps) | `scripts/flat_timing.tcl` | met, 2.7 ps margin |
+| flat timing across the hierarchy | 0 ps | tile alone (T7): setup +3.4 ps, hold +0.9 ps; top with its tiles (P26): setup +16.9 ps at SS (inside tile 1), hold +3.1 ps at FF (P25: setup -11.9 ps) | `scripts/flat_timing.tcl` | met |
 | tile cells | about 24,000 | 25,821 at synthesis (about 24,300 without buffers) | synthesis | met |
 | top cells | 34,000 locked | 39,095 at synthesis | P22 sign-off | see below |
 
@@ -83,48 +83,52 @@ They are the maps from before any hot-spot work.
 
 ## Open items
 
-The misses stand in `signoff/pending` with their figures and causes:
+`signoff/pending` is empty and removed: sign-off and every project script pass on
+T7 and P26. What stays open or thin:
 
-- Flat timing across the hierarchy fails on setup on P25: -11.9 ps at SS on
-  `ctl_cmt_iter[1]` into `cmt_iter_q[57]`, the path on which sign-off reads
-  +0.009 ps. Flat timing picks the port budgets' reference register among every
-  register of the flat design, the tiles' included, and it is clocked 9.3 ps later
-  than sign-off's. The path is nine buffers, six of them from hold repair (the
-  path's own hold slack is 307 ps at SS, so they serve registers that share the
-  input); the threshold ECO left it under its window. Which reference is
-  right for the top's ports has not been settled; the miss stands.
+- `make signoff` has not been run end to end in one command. This state's stages ran
+  one by one, as `runs/` records: P25 reran detailed routing and the steps after it
+  by hand from P24's global route, whose inputs its commit leaves unchanged, and P26
+  ran the setup ECO stage by hand on P25's routed database. P20 to P26 ran without
+  rerunning the tile, whose floorplan output is unchanged by the commits since it was
+  built: the floorplan script, run again on the tile, wrote the same two files (see
+  `runs/top_route.rst`). Its inputs' content did change, so `make` in this build
+  folder would rerun the tile and everything after it. A run of `make signoff` from a
+  clean clone of commit edd46e1 (the flow before the setup ECO stage) was started; by
+  the stage times of the runs in `runs/` it takes about seven and a half hours at 8
+  threads (tile about 1 h 15 min; top about 4 h 10 min, 2 h 52 min of it detailed
+  routing; the two sign-off runs and the scripts about 2 h), and it had not finished
+  when this state was recorded.
 - The clock spread across the hierarchy is met with little margin (97.3 ps at SS).
   The routed balance delays the top's early leaves to the earliest tile's mean and
   does not move the tiles: tiles 2 and 3 are clocked about 30 ps after tiles 0 and 7
   by the routed trunk. Bank 7's first register file is still clocked 4 ps after its
   bank registers (hold at its inputs is repaired with buffers).
+- Flat timing counts port budgets from the mean over every register of the flat
+  design, the tiles' included, 9.3 ps later at SS than sign-off's mean over the top's
+  own registers. Which reference the top's ports should use has not been settled;
+  P26 meets both, since the top's setup ECO leaves every sign-off path 30 ps or more
+  (flat timing: +16.9 ps, inside a tile).
+- The shared threshold-voltage ECO (`flow/vt_eco.tcl`) still reads the constraints
+  before the parasitics, so its port reference is the estimated one: on P25 its view
+  read setup +25.9 ps and hold -11.1 ps where sign-off read +0.009 and +5.0 ps. The
+  top's setup ECO stage reads them in sign-off's order; the tile's ECO was left as it
+  is, since changing the shared script reruns the tile.
 - The tile's timing views carry no on-chip-variation derate: written on run T7 with
   the SDC's 5% derates and again with them unset, the fast views were identical byte
   for byte. The top's sign-off therefore reads hold at the tiles' inputs about 13 ps
   better than flat timing (5% of the tile's clock insertion and input paths). The
   routed ECO keeps that margin at the tiles' clock pins (commit 3ac53e5), and flat
   timing checks it.
-- Flat timing counts port budgets from the mean over every register of the flat
-  design, the tiles' included, so its port constraints differ from the top sign-off's
-  (mean over the top's own registers); by reasoning, not yet compared path by path.
-- The threshold-voltage ECO (`flow/vt_eco.tcl`, shared with the tile) still reads the
-  constraints before the parasitics; it swaps cells for setup only, and sign-off
-  reads hold after it.
-- `make signoff` has not been run end to end in one command. This state's stages ran
-  one by one, as `runs/` records. P25 reran detailed routing and the steps after it
-  by hand from P24's global route, whose inputs its commit leaves unchanged. P20 to
-  P25 ran without rerunning the tile, whose
-  floorplan output is unchanged by the commits since it was built: the floorplan
-  script, run again on the tile, wrote the same two files (see `runs/top_route.rst`).
 - Three top mutants and four tile mutants survived the last mutant runs that were
   read in full. Each changes behaviour that the interface leaves free (read data of
   an APB write, `ctl_mis_iter` while `ctl_mis_valid` is low, a reset with `test_mode`
   high) or that no legal stimulus reaches.
 
 The RTL is frozen at commit 860095c: `rtl/` has not changed since, and the runs after
-it (T7, P19 to P25) changed only flow, constraints and scripts. On it the bench passes
+it (T7, P19 to P26) changed only flow, constraints and scripts. On it the bench passes
 16 of 16 runs at the top and 15 of 15 at the tile, coverage and mutants pass at both
-levels, and P25's final netlists passed every gate-level run with BIST.
+levels, and P26's final netlists passed every gate-level run with BIST.
 
 ## Using the repository
 
@@ -146,7 +150,7 @@ scan targets. Other targets:
 | `make bench` | the bench on the RTL through `signoff` |
 | `make model` | the two Murphi ordering models (outside CI) |
 | `make tile-place`, `make top-place` | synthesis, floorplan, scan and placement with setup repair |
-| `make tile-route`, `make top-route` | clock tree, routing, the threshold ECO and GDS |
+| `make tile-route`, `make top-route` | clock tree, routing, the threshold ECO and GDS (the top then a setup ECO stage and its GDS again) |
 | `make views` | LEF and slow, fast and typical Liberty views of both levels |
 | `make` | the hand-off views of both levels in `build/handoff/` |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the project's own checks |
