@@ -165,7 +165,11 @@ $(TOP)/final.odb: $(TOP)/routed.odb $(TOP)/final.stamp
 	cp $(TOP)/$(call RESULTS,tourmalet_lsu)/6_final.odb $@
 
 # Top views for chip integration
+# The top's settings name no typical libraries (its flow runs at slow and fast), and
+# a change there would rerun the top from its floorplan: the typical view names them
+# here. The platform's list is expanded by the flow's make.
+TOP_TYPICAL_LIBS = $$(TC_NLDM_LIB_FILES) $$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(TILE)/lsu_tile_typical.lib
 $(TOP)/tourmalet_lsu.lef: $(TOP)/final.odb $(TILE)/views.stamp
 	$(TOP_ORFS) CORNERS=slow VIEW_SOURCE=6_final RUN_SCRIPT=$(LSU_ROOT)/flow/write_views.tcl run
 	$(TOP_ORFS) CORNERS=fast VIEW_SOURCE=6_final RUN_SCRIPT=$(LSU_ROOT)/flow/write_views.tcl run
-	$(TOP_ORFS) CORNERS=typical VIEW_SOURCE=6_final RUN_SCRIPT=$(LSU_ROOT)/flow/write_views.tcl run
+	$(TOP_ORFS) CORNERS=typical TYPICAL_LIB_FILES='$(TOP_TYPICAL_LIBS)' VIEW_SOURCE=6_final RUN_SCRIPT=$(LSU_ROOT)/flow/write_views.tcl run
