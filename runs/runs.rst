@@ -395,3 +395,14 @@ that decided something.
      - 0 (detailed route), drc passes
      - 7,470.2 (top cells only)
      - ``top_route.rst``
+   * - R1
+     - edd46e1
+     - both
+     - ``make signoff`` from a clean clone; tile to views and top to global route identical to T7 and P24, then in the top's detailed routing
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - ``release_run.rst``

@@ -94,11 +94,13 @@ T7 and P26. What stays open or thin:
   built: the floorplan script, run again on the tile, wrote the same two files (see
   `runs/top_route.rst`). Its inputs' content did change, so `make` in this build
   folder would rerun the tile and everything after it. A run of `make signoff` from a
-  clean clone of commit edd46e1 (the flow before the setup ECO stage) was started; by
-  the stage times of the runs in `runs/` it takes about seven and a half hours at 8
-  threads (tile about 1 h 15 min; top about 4 h 10 min, 2 h 52 min of it detailed
-  routing; the two sign-off runs and the scripts about 2 h), and it had not finished
-  when this state was recorded.
+  clean clone of commit edd46e1 (the flow before the setup ECO stage), run R1 in
+  `runs/release_run.rst`, rebuilt the tile identical to T7 (netlist, DEF, GDS
+  layout and views) and the top identical to P24's up to its global route, from
+  which P25 and P26 came; it was in the top's detailed routing when this state was
+  recorded. By the stage times of the runs in `runs/` the whole target takes about
+  seven and a half hours at 8 threads (tile about 1 h 30 min; top about 4 h, 2 h 52
+  min of it detailed routing; the two sign-off runs and the scripts about 2 h).
 - The clock spread across the hierarchy is met with little margin (97.3 ps at SS).
   The routed balance delays the top's early leaves to the earliest tile's mean and
   does not move the tiles: tiles 2 and 3 are clocked about 30 ps after tiles 0 and 7
@@ -157,8 +159,10 @@ scan targets. Other targets:
 | `python3 model/lsu_model.py --selftest` | the reference model's self-test |
 
 `make signoff` has not yet been run end to end; this state's runs were started stage
-by stage, as `runs/` records. `build/` holds every result and is never committed. Each stage reruns when the
-content of its inputs changes (`flow/stamp.py`), not their dates.
+by stage, as `runs/` records, and its first run from a clean clone (R1,
+`runs/release_run.rst`) had reached the top's detailed routing when this state was
+recorded. `build/` holds every result and is never committed. Each stage reruns when
+the content of its inputs changes (`flow/stamp.py`), not their dates.
 
 ## Documents
 
