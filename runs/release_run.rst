@@ -55,11 +55,21 @@ working build from which T7 and P20 to P26 came:
      - ``5_1_grt.odb``, ``5_1_grt.sdc`` and ``route.guide`` identical byte for byte to
        P24's, from which P25's detailed routing started
 
+   * - top detailed routing, first pass, and the clock balance on it
+     - 12:50 (about)
+     - ``clock_eco`` and ``route_eco`` lines of the log identical to P25's, line for
+       line (136 clock groups, 125 delay buffers, 158 nets routed again)
+   * - top timing repair on the extracted routed design
+     - 13:25 (about)
+     - the repair's ``RSZ`` lines identical to P25's as far as they were compared (146
+       lines, up to the last repair's 60 setup endpoints)
+
 So run T7's tile and the top up to its global route, from which P25 and P26 were
-built, are what ``make`` builds from the committed files. It also shows that the tile's floorplan
+built, are what ``make`` builds from the committed files, and the top's detailed
+routing took the same decisions as P25's as far as it was read. It also shows that the tile's floorplan
 stamp, whose inputs' content changed after T7 (the floorplan script gained the top's
 parts), reruns a stage whose output does not change.
 
-Not reached or not compared here: the top's detailed routing (2 h 52 min at P25),
-its GDS, the views, both sign-off runs and the project's scripts. R1 was in the top's
-detailed routing when this record was written.
+Not reached or not compared here: the end of the top's detailed routing (2 h 52 min
+at P25), its GDS, the views, both sign-off runs and the project's scripts. R1 was in
+the router pass after the timing repair when this record was written.

@@ -97,8 +97,9 @@ T7 and P26. What stays open or thin:
   clean clone of commit edd46e1 (the flow before the setup ECO stage), run R1 in
   `runs/release_run.rst`, rebuilt the tile identical to T7 (netlist, DEF, GDS
   layout and views) and the top identical to P24's up to its global route, from
-  which P25 and P26 came; it was in the top's detailed routing when this state was
-  recorded. By the stage times of the runs in `runs/` the whole target takes about
+  which P25 and P26 came; its detailed routing logged the same clock-balance and
+  repair decisions as P25's, and it was in the last router pass when this state
+  was recorded. By the stage times of the runs in `runs/` the whole target takes about
   seven and a half hours at 8 threads (tile about 1 h 30 min; top about 4 h, 2 h 52
   min of it detailed routing; the two sign-off runs and the scripts about 2 h).
 - The clock spread across the hierarchy is met with little margin (97.3 ps at SS).
