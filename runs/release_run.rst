@@ -63,13 +63,15 @@ working build from which T7 and P20 to P26 came:
      - 13:25 (about)
      - the repair's ``RSZ`` lines identical to P25's as far as they were compared (146
        lines, up to the last repair's 60 setup endpoints)
+   * - top detailed routing with both ECO passes (2 h 49 min, 31.5 GB peak)
+     - 14:10
+     - ``5_2_route.odb`` identical byte for byte to P25's
 
-So run T7's tile and the top up to its global route, from which P25 and P26 were
-built, are what ``make`` builds from the committed files, and the top's detailed
-routing took the same decisions as P25's as far as it was read. It also shows that the tile's floorplan
+So run T7's tile and P25's routed top, from which P26 was built, are what ``make``
+builds from the committed files. It also shows that the tile's floorplan
 stamp, whose inputs' content changed after T7 (the floorplan script gained the top's
 parts), reruns a stage whose output does not change.
 
-Not reached or not compared here: the end of the top's detailed routing (2 h 52 min
-at P25), its GDS, the views, both sign-off runs and the project's scripts. R1 was in
-the router pass after the timing repair when this record was written.
+Not reached or not compared here: the top's finish, threshold ECO and GDS, the views,
+both sign-off runs and the project's scripts. R1 was in the top's final report when
+this record was written.

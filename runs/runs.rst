@@ -398,7 +398,7 @@ that decided something.
    * - R1
      - edd46e1
      - both
-     - ``make signoff`` from a clean clone; tile to views and top to global route identical to T7 and P24, top detailed routing with the same ECO decisions as P25, then still in its last router pass
+     - ``make signoff`` from a clean clone; tile to views and top to global route identical to T7 and P24, top routed identical to P25 (``5_2_route.odb`` byte for byte), then in its final report
      - not read
      - not read
      - not read

@@ -97,9 +97,9 @@ T7 and P26. What stays open or thin:
   clean clone of commit edd46e1 (the flow before the setup ECO stage), run R1 in
   `runs/release_run.rst`, rebuilt the tile identical to T7 (netlist, DEF, GDS
   layout and views) and the top identical to P24's up to its global route, from
-  which P25 and P26 came; its detailed routing logged the same clock-balance and
-  repair decisions as P25's, and it was in the last router pass when this state
-  was recorded. By the stage times of the runs in `runs/` the whole target takes about
+  which P25 and P26 came, and its detailed routing (2 h 49 min) wrote a database
+  identical byte for byte to P25's; it was in the top's final report when this
+  state was recorded. By the stage times of the runs in `runs/` the whole target takes about
   seven and a half hours at 8 threads (tile about 1 h 30 min; top about 4 h, 2 h 52
   min of it detailed routing; the two sign-off runs and the scripts about 2 h).
 - The clock spread across the hierarchy is met with little margin (97.3 ps at SS).
@@ -161,7 +161,7 @@ scan targets. Other targets:
 
 `make signoff` has not yet been run end to end; this state's runs were started stage
 by stage, as `runs/` records, and its first run from a clean clone (R1,
-`runs/release_run.rst`) had reached the top's detailed routing when this state was
+`runs/release_run.rst`) had routed the top, identical to P25, when this state was
 recorded. `build/` holds every result and is never committed. Each stage reruns when
 the content of its inputs changes (`flow/stamp.py`), not their dates.
 
