@@ -66,12 +66,24 @@ working build from which T7 and P20 to P26 came:
    * - top detailed routing with both ECO passes (2 h 49 min, 31.5 GB peak)
      - 14:10
      - ``5_2_route.odb`` identical byte for byte to P25's
+   * - top final report, threshold ECO (574 cells to SLVT, as P25) and GDS
+     - 14:17
+     - ``routed.odb`` and ``6_final.v`` identical byte for byte to P25's
+   * - top views
+     - 14:18
+     - slow and fast written; the typical view stopped, as expected at this commit::
+
+           Error: write_views.tcl, 7 can't read "::env(TYPICAL_LIB_FILES)": no such variable
+           make: *** [flow/flow.mk:159: .../build/tourmalet_lsu/tourmalet_lsu.lef] Error 2
+
+       ``make signoff`` ended with exit 2 after 5 h 34 min.
 
 So run T7's tile and P25's routed top, from which P26 was built, are what ``make``
-builds from the committed files. It also shows that the tile's floorplan
+builds from the committed files, in 5 h 33 min from a clean clone to the top's GDS. It also shows that the tile's floorplan
 stamp, whose inputs' content changed after T7 (the floorplan script gained the top's
 parts), reruns a stage whose output does not change.
 
-Not reached or not compared here: the top's finish, threshold ECO and GDS, the views,
-both sign-off runs and the project's scripts. R1 was in the top's final report when
-this record was written.
+Not reached: the top's setup ECO stage and views at the later commit, the hand-off
+copy, both sign-off runs and the project's scripts. These are left to ``make signoff``
+in the same clone once it holds the later commit; by the content stamps it should
+rerun none of the stages above.

@@ -398,7 +398,7 @@ that decided something.
    * - R1
      - edd46e1
      - both
-     - ``make signoff`` from a clean clone; tile to views and top to global route identical to T7 and P24, top routed identical to P25 (``5_2_route.odb`` byte for byte), then in its final report
+     - ``make signoff`` from a clean clone; tile to views and top to global route identical to T7 and P24, top routed database identical to P25 byte for byte, then stopped at the top typical view (exit 2)
      - not read
      - not read
      - not read

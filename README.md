@@ -97,9 +97,9 @@ T7 and P26. What stays open or thin:
   clean clone of commit edd46e1 (the flow before the setup ECO stage), run R1 in
   `runs/release_run.rst`, rebuilt the tile identical to T7 (netlist, DEF, GDS
   layout and views) and the top identical to P24's up to its global route, from
-  which P25 and P26 came, and its detailed routing (2 h 49 min) wrote a database
-  identical byte for byte to P25's; it was in the top's final report when this
-  state was recorded. By the stage times of the runs in `runs/` the whole target takes about
+  which P25 and P26 came, and the routed top after its threshold ECO identical
+  byte for byte to P25's, in 5 h 33 min; it then stopped at the top's typical view,
+  which commit c07d80b fixes, so the sign-off runs and scripts were not reached. By the stage times of the runs in `runs/` the whole target takes about
   seven and a half hours at 8 threads (tile about 1 h 30 min; top about 4 h, 2 h 52
   min of it detailed routing; the two sign-off runs and the scripts about 2 h).
 - The clock spread across the hierarchy is met with little margin (97.3 ps at SS).
@@ -161,8 +161,8 @@ scan targets. Other targets:
 
 `make signoff` has not yet been run end to end; this state's runs were started stage
 by stage, as `runs/` records, and its first run from a clean clone (R1,
-`runs/release_run.rst`) had routed the top, identical to P25, when this state was
-recorded. `build/` holds every result and is never committed. Each stage reruns when
+`runs/release_run.rst`) rebuilt both levels to GDS identical to T7 and P25 and
+stopped at the top's typical view, which a later commit fixes. `build/` holds every result and is never committed. Each stage reruns when
 the content of its inputs changes (`flow/stamp.py`), not their dates.
 
 ## Documents
