@@ -99,9 +99,10 @@ T7 and P26. What stays open or thin:
   layout and views) and the top identical to P24's up to its global route, from
   which P25 and P26 came, and the routed top after its threshold ECO identical
   byte for byte to P25's, in 5 h 33 min; it then stopped at the top's typical view,
-  which commit c07d80b fixes, so the sign-off runs and scripts were not reached. By the stage times of the runs in `runs/` the whole target takes about
-  seven and a half hours at 8 threads (tile about 1 h 30 min; top about 4 h, 2 h 52
-  min of it detailed routing; the two sign-off runs and the scripts about 2 h).
+  which commit c07d80b fixes, so the sign-off runs and scripts were not reached.
+  By R1 and the stage times in `runs/`, the whole target takes about seven and a
+  half hours at 8 threads (to both GDS 5 h 33 min; the views, the two sign-off runs
+  and the scripts about 2 h).
 - The clock spread across the hierarchy is met with little margin (97.3 ps at SS).
   The routed balance delays the top's early leaves to the earliest tile's mean and
   does not move the tiles: tiles 2 and 3 are clocked about 30 ps after tiles 0 and 7
@@ -162,8 +163,9 @@ scan targets. Other targets:
 `make signoff` has not yet been run end to end; this state's runs were started stage
 by stage, as `runs/` records, and its first run from a clean clone (R1,
 `runs/release_run.rst`) rebuilt both levels to GDS identical to T7 and P25 and
-stopped at the top's typical view, which a later commit fixes. `build/` holds every result and is never committed. Each stage reruns when
-the content of its inputs changes (`flow/stamp.py`), not their dates.
+stopped at the top's typical view, which a later commit fixes. `build/` holds every
+result and is never committed. Each stage reruns when the content of its inputs
+changes (`flow/stamp.py`), not their dates.
 
 ## Documents
 
