@@ -1,11 +1,11 @@
-Release run: ``make signoff`` from a clean clone
-=================================================
+Release runs: ``make signoff`` from a clean clone
+===================================================
 
 ``make signoff`` builds both levels from the committed files to GDS, writes the
 hand-off views, runs ``signoff`` on each level and then the project's own scripts.
-Until this run every result in ``runs/`` came from stages started one by one, and some
-of them by hand (P25 and P26). This record follows one run of the whole target in a
-clean clone, with an empty build folder, at 8 threads.
+Until these runs every result in ``runs/`` came from stages started one by one, and some
+of them by hand (P25 and P26). This record follows runs of the whole target in clean
+clones, each with an empty build folder, at 8 threads.
 
 Run R1
 ------
@@ -19,8 +19,8 @@ target in the same clone once it holds the later commit. Each stage then reruns 
 the content of its inputs changed (``flow/stamp.py``), and the stamps of the stages
 that R1 finishes are the same at both commits.
 
-What R1 reached by the time this record was written, with each result compared to the
-working build from which T7 and P20 to P26 came:
+What the first invocation of R1 reached, with each result compared to the working build
+from which T7 and P20 to P26 came:
 
 .. list-table::
    :header-rows: 1
@@ -79,11 +79,75 @@ working build from which T7 and P20 to P26 came:
        ``make signoff`` ended with exit 2 after 5 h 34 min.
 
 So run T7's tile and P25's routed top, from which P26 was built, are what ``make``
-builds from the committed files, in 5 h 33 min from a clean clone to the top's GDS. It also shows that the tile's floorplan
-stamp, whose inputs' content changed after T7 (the floorplan script gained the top's
-parts), reruns a stage whose output does not change.
+builds from the committed files, in 5 h 33 min from a clean clone to the top's GDS.
+It also shows that the tile's floorplan stamp, whose inputs' content changed after T7
+(the floorplan script gained the top's parts), reruns a stage whose output does not
+change.
 
-Not reached: the top's setup ECO stage and views at the later commit, the hand-off
-copy, both sign-off runs and the project's scripts. These are left to ``make signoff``
-in the same clone once it holds the later commit; by the content stamps it should
-rerun none of the stages above.
+Second invocation, at commit 9b9f397
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 14:20 UTC the same clone was moved to commit 9b9f397 (``git pull``), which adds the
+top's setup ECO stage (a5af331) and the typical-view fix (c07d80b), and ``make
+signoff`` was started again there. By the content stamps, the only stage found out of
+date was the top's ``final.stamp`` (``stamp: .../final.stamp changed``, the first line
+of the log): every stage that the first invocation finished was kept. It ended with
+exit 0 at 15:56 after 95 min 39 s, again at 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - finished (UTC)
+     - result, compared with the working build of P26
+   * - top setup ECO stage and its GDS
+     - 14:24
+     - ``setup_eco: round 0, 15 paths under 30.0 ps, 81 cells swapped, worst setup
+       30.22 ps`` and ``3 swaps undone for hold``, as in P26; ``final.odb``,
+       ``6_final.v`` and ``6_final.def`` identical byte for byte to P26's,
+       ``6_final.spef`` identical but for its date line, ``6_final.gds`` identical by
+       ``LayoutDiff``
+   * - top views (slow, fast, typical Liberty, LEF, latencies) and the hand-off copy
+     - 14:26
+     - the views identical byte for byte to those written from P26
+   * - ``signoff run signoff/lsu_tile.toml``
+     - 14:37
+     - ``SIGNOFF PASS lsu_tile: 25 passed``; not applicable: lock, frozen, macros,
+       antenna, rebuilt, levels, goals, faults, record
+   * - ``signoff run signoff/tourmalet_lsu.toml``
+     - 15:13
+     - ``SIGNOFF PASS tourmalet_lsu: 28 passed``; not applicable: lock, frozen,
+       antenna, rebuilt, faults, record. Its layout database is identical byte for
+       byte to that of P26's sign-off run
+   * - project scripts
+     - 15:56
+     - scan shift on both final netlists (4 and 40 chains), four-state reset on both
+       RTLs and both final netlists, floorplan checks 11 of 11 (tile) and 18 of 18
+       (top), ``FLAT TIMING PASS (top): worst setup 16.9 ps, worst hold 3.1 ps, clock
+       spread 97.3 ps (limit 100)``, SLVT share 2.83% and 2.68%, ``IR HIERARCHY PASS``
+       (VDD 2.077%, VSS 1.713%) and both levels' IR maps
+
+``--record`` rewrote ``runs/signoff.csv`` in the clone with the same figures: the
+clone's working tree was clean after the run. ``signoff/tourmalet_lsu.bumps.toml``,
+written again from the routed top before its run, was unchanged too.
+
+Each sign-off run counts one check fewer than in the working checkout (25 and 28
+against 26 and 29): the clone's folder has no locked limits beside it, so ``signoff``
+compared none and its ``lock`` row reads N/A. The locked limits were compared, and
+passed, only in the runs of T7 and P26 made in the working checkout, on the same
+databases.
+
+Together, the two invocations ran ``make signoff`` end to end in one clean clone, with
+the stamps deciding what to rerun: the tile and the top to GDS at edd46e1 (5 h 33 min),
+then the rest at 9b9f397 (1 h 36 min), 7 h 9 min of running in all. The results are
+those of T7 and P26. It was not one uninterrupted invocation at a single commit; run
+R2 below is.
+
+Run R2
+------
+
+Started 2026-12-25 16:30 UTC: ``git clone`` of commit 9b9f397 beside the working
+checkout, with its ``build`` folder empty, and ``make signoff`` there in one
+invocation at 8 threads. Unlike R1's clone, this one sits where ``signoff`` finds the
+locked limits, so both sign-off runs compare them. By R1's stage times it needs about
+7 h 10 min.

@@ -406,3 +406,14 @@ that decided something.
      - not read
      - not read
      - ``release_run.rst``
+   * - R1, second invocation
+     - 9b9f397
+     - both
+     - ``make signoff`` again in R1's clone: only the top's setup ECO stage and the steps after it ran; final database, netlist, DEF and views identical to P26's; SIGNOFF PASS at both levels (lock not compared in the clone), every project script passes (exit 0)
+     - +30.2 signed off (SS)
+     - 0
+     - +5.0 signed off (FF)
+     - 0
+     - 0 (detailed route), drc passes
+     - 7,470.2 (top cells only)
+     - ``release_run.rst``

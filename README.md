@@ -19,8 +19,10 @@ pixels; run P26 changed only cell flavours on that routing): the eight tiles sta
 on the west behind the strip of column-port buffers, the top logic's routing in the
 middle column and the sixteen register files on the east edge.
 
-**State: both levels give `SIGNOFF PASS`, and every project check passes; `make
-signoff` has not been run end to end from a clean checkout (see Open items).**
+**State: both levels give `SIGNOFF PASS`, and every project check passes. `make
+signoff` has run end to end from a clean clone in two invocations, which rebuilt T7
+and P26 and passed (release run R1); one uninterrupted invocation, run R2, had not
+finished at this commit (see Open items).**
 `lsu_tile` gives `SIGNOFF PASS` (run T7 with its threshold-voltage ECO, commit
 9c2d10b). `tourmalet_lsu` run P26 (the flow of commit a5af331: run P25's routed top,
 whose clock was balanced on the routed design, then the top's setup ECO stage) gives
@@ -86,23 +88,23 @@ They are the maps from before any hot-spot work.
 `signoff/pending` is empty and removed: sign-off and every project script pass on
 T7 and P26. What stays open or thin:
 
-- `make signoff` has not been run end to end in one command. This state's stages ran
-  one by one, as `runs/` records: P25 reran detailed routing and the steps after it
-  by hand from P24's global route, whose inputs its commit leaves unchanged, and P26
-  ran the setup ECO stage by hand on P25's routed database. P20 to P26 ran without
-  rerunning the tile, whose floorplan output is unchanged by the commits since it was
-  built: the floorplan script, run again on the tile, wrote the same two files (see
-  `runs/top_route.rst`). Its inputs' content did change, so `make` in this build
-  folder would rerun the tile and everything after it. A run of `make signoff` from a
-  clean clone of commit edd46e1 (the flow before the setup ECO stage), run R1 in
-  `runs/release_run.rst`, rebuilt the tile identical to T7 (netlist, DEF, GDS
-  layout and views) and the top identical to P24's up to its global route, from
-  which P25 and P26 came, and the routed top after its threshold ECO identical
-  byte for byte to P25's, in 5 h 33 min; it then stopped at the top's typical view,
-  which commit c07d80b fixes, so the sign-off runs and scripts were not reached.
-  By R1 and the stage times in `runs/`, the whole target takes about seven and a
-  half hours at 8 threads (to both GDS 5 h 33 min; the views, the two sign-off runs
-  and the scripts about 2 h).
+- `make signoff` has run end to end from a clean clone only in two invocations (run
+  R1, `runs/release_run.rst`). This state's results were made stage by stage, P25 and
+  P26 partly by hand, as `runs/` records; R1 rebuilt them from the committed files.
+  At commit edd46e1 it rebuilt the tile identical to T7 (netlist, DEF, GDS layout and
+  views) and the top to its GDS identical to P25 byte for byte, in 5 h 33 min, then
+  stopped at the top's typical view, which commit c07d80b fixes. Moved to commit
+  9b9f397 in the same clone, `make signoff` kept every finished stage by its content
+  stamps and ran the top's setup ECO stage (final database, netlist, DEF and views
+  identical to P26's), both sign-off runs (`SIGNOFF PASS`, 25 and 28 checks) and
+  every project script, with exit 0 after 1 h 36 min. That clone had no locked limits
+  beside it, so its two sign-off runs compared none; the runs of T7 and P26 in the
+  working checkout compared them on the same databases. The whole target takes about
+  7 h 10 min at 8 threads. Run R2, one invocation in a clean clone of 9b9f397 placed
+  where `signoff` finds the locked limits, was started at 16:30 UTC on 2026-12-25 and
+  had not finished at this commit. In this working build the tile's floorplan stamp
+  differs (its script gained the top's parts; R1 shows that its output does not), so
+  `make` here would rerun the tile and everything after it.
 - The clock spread across the hierarchy is met with little margin (97.3 ps at SS).
   The routed balance delays the top's early leaves to the earliest tile's mean and
   does not move the tiles: tiles 2 and 3 are clocked about 30 ps after tiles 0 and 7
@@ -160,10 +162,9 @@ scan targets. Other targets:
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the project's own checks |
 | `python3 model/lsu_model.py --selftest` | the reference model's self-test |
 
-`make signoff` has not yet been run end to end; this state's runs were started stage
-by stage, as `runs/` records, and its first run from a clean clone (R1,
-`runs/release_run.rst`) rebuilt both levels to GDS identical to T7 and P25 and
-stopped at the top's typical view, which a later commit fixes. `build/` holds every
+`make signoff` takes about 7 h 10 min at 8 threads from a clean clone. It has run end
+to end in two invocations in one clone (R1, `runs/release_run.rst`), which rebuilt T7
+and P26 and passed; see Open items. `build/` holds every
 result and is never committed. Each stage reruns when the content of its inputs
 changes (`flow/stamp.py`), not their dates.
 
