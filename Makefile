@@ -4,7 +4,7 @@ THREADS ?= 8
 SIGNOFF ?= signoff
 BUILD = build
 
-.PHONY: all ci check bench mutants early floorplan-check model place views handoff signoff signoff-runs signoff-scripts clean
+.PHONY: all ci check bench mutants early floorplan-check reset-check probes model place views handoff signoff signoff-runs signoff-scripts clean
 
 all: handoff
 
@@ -12,7 +12,7 @@ include flow/flow.mk
 -include model/model.mk
 
 # Continuous integration
-ci: check place early floorplan-check
+ci: check place early floorplan-check reset-check
 
 # Run the bench, its coverage and the mutants at both levels
 check:
@@ -35,6 +35,16 @@ early: place
 # Hold the placed tile to the floorplan and scan targets
 floorplan-check: tile-place
 	openroad -python -exit scripts/check_floorplan.py lsu_tile $(BUILD)/lsu_tile/placed.odb flow/lsu_tile/config.mk
+
+# Four-state reset on both levels' RTL, and that check on a bad input (it must fail)
+reset-check:
+	scripts/reset_four_state.py lsu_tile
+	scripts/reset_four_state.py tourmalet_lsu
+	scripts/probe_checks.py --only reset_four_state.py
+
+# Each own check on a bad input made from this build's results: each must fail
+probes:
+	scripts/probe_checks.py
 
 views: tile-views top-views
 
@@ -81,6 +91,7 @@ signoff-scripts: signoff-runs
 	python3 scripts/ir_hierarchy.py
 	python3 scripts/ir_maps.py $(BUILD)/signoff/lsu_tile --out $(BUILD)/ir_maps
 	python3 scripts/ir_maps.py $(BUILD)/signoff/tourmalet_lsu --out $(BUILD)/ir_maps
+	scripts/probe_checks.py
 
 clean:
 	rm -rf $(BUILD)/lsu_tile $(BUILD)/tourmalet_lsu $(BUILD)/ci

@@ -163,8 +163,9 @@ fixed plan. Runs named ``+test=NAME`` are runs of the top-level testbench.
      - Two plain flops after each reset synchroniser in the receiving clock.
        Every synchronous reset and the APB error response come from the last
        one, and the minimum reset length covers them
-     - ``+test=reset`` at the minimum length, alone and together. The
-       four-state reset simulation is not written yet
+     - ``+test=reset`` at the minimum length, alone and together; the
+       four-state reset simulation (``scripts/reset_four_state.py``) on the
+       RTL and final netlists of both levels
    * - R2-5
      - The plan does not say which accesses a squash deletes, so a replay
        presented right after the squash may be deleted, or a squashed store

@@ -354,7 +354,7 @@ that decided something.
    * - P23
      - 742d670
      - tourmalet_lsu
-     - tree to detailed routing (stopped: out of memory, then the session's end); no routed result
+     - tree to detailed routing (stopped: out of memory, then killed unfinished when the machine's time ran out); no routed result
      - -0.06 after the tree, +0.27 after global route
      - none
      - +15.0 after global route

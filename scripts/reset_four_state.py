@@ -1,5 +1,13 @@
 #!/usr/bin/env python3
 # Four-state reset simulation
+#
+# Icarus simulates the RTL or a final netlist from power-up, with every register
+# unknown, through the interface's minimum reset. After release every output but the
+# don't-care ones must stay known: first for an idle window with every input low, then
+# for a window in which every functional input takes seeded random values at each clk
+# cycle. The idle window alone misses a flag without reset whose only path to an output
+# is ANDed with an idle valid input (a store-buffer entry's valid flag, for one); the
+# random window reaches it.
 
 import argparse
 import json
@@ -23,6 +31,12 @@ CONTROL = re.compile(r"(_valid|_ready|_pready|_pslverr|_credit|_ack|_error|_over
 DONT_CARE = {"col_rd_data", "scan_out"}
 
 CHECK_CYCLES = 200
+# After the idle window, every functional input is driven with random values, so that
+# state which the idle inputs mask (a flag without reset behind an AND with an idle valid)
+# reaches the outputs. Scan and test inputs stay low: the check is of functional mode.
+TRAFFIC_CYCLES = 200
+HELD_LOW = {"scan_en", "test_mode"}
+NOISE_BITS = 2048
 RELEASE_OFFSET_NS = 0.25
 PCLK_PHASE_NS = 2.1
 TIMEOUT_S = 1800
@@ -108,7 +122,9 @@ def write_bench(path, level, design, ports, reset_ns, uses_package):
             lines.append(f"  wire {span} {name};" if span else f"  wire {name};")
     for name, _ in checked:
         lines.append(f"  bit seen_{name};")
-    lines += ["  bit checking;", "  integer cycle;", ""]
+    lines += ["  bit checking;", "  integer cycle;", "  integer seed = 1;", f"  logic [{NOISE_BITS - 1}:0] noise;", ""]
+    driven = [name for direction, _, name in ports
+              if direction == "input" and name not in clocks and name not in resets and name not in HELD_LOW]
 
     # clocks
     lines.append("  // clocks, pclk offset from clk")
@@ -153,8 +169,24 @@ def write_bench(path, level, design, ports, reset_ns, uses_package):
         "        $fflush;",
         "      end",
         "    end",
+        f"    $display(\"BENCH idle window done, random values on {len(driven)} inputs for {TRAFFIC_CYCLES} cycles\");",
+        f"    for (cycle = 0; cycle < {TRAFFIC_CYCLES}; cycle = cycle + 1) begin",
+        "      @(negedge clk);",
+    ]
+    for name in driven:
+        lines += [
+            f"      if ($bits({name}) > {NOISE_BITS}) $fatal(1, \"{name} is wider than the noise word\");",
+            f"      for (int b = 0; b < {NOISE_BITS}; b = b + 32) noise[b +: 32] = $random(seed);",
+            f"      {name} = noise;",
+        ]
+    lines += [
+        "      if (cycle % 50 == 0) begin",
+        "        $display(\"BENCH traffic cycle %0d\", cycle);",
+        "        $fflush;",
+        "      end",
+        "    end",
         "    @(negedge clk);",
-        f"    $display(\"BENCH done, {len(checked)} outputs checked for {CHECK_CYCLES} clk cycles\");",
+        f"    $display(\"BENCH done, {len(checked)} outputs checked for {CHECK_CYCLES + TRAFFIC_CYCLES} clk cycles\");",
         "    $finish;",
         "  end",
         "endmodule",
@@ -232,8 +264,9 @@ def main():
         print(f"FAIL reset_four_state {arguments.level} {source}: {len(unknown)} of {checked} outputs "
               f"unknown after reset: {', '.join(unknown)} ({elapsed:.0f} s)", flush=True)
         return 1
-    print(f"PASS reset_four_state {arguments.level} {source}: {checked} outputs known for {CHECK_CYCLES} clk "
-          f"cycles after reset, unknown outputs: none ({elapsed:.0f} s)", flush=True)
+    print(f"PASS reset_four_state {arguments.level} {source}: {checked} outputs known for {CHECK_CYCLES} idle and "
+          f"{TRAFFIC_CYCLES} random-input clk cycles after reset, unknown outputs: none ({elapsed:.0f} s)",
+          flush=True)
     return 0
 
 
@@ -288,7 +321,7 @@ def check(arguments):
     # read the result
     with open(os.path.join(work, "run.log")) as handle:
         text = handle.read()
-    for expected in ("BENCH resets released", "BENCH done"):
+    for expected in ("BENCH resets released", "BENCH idle window done", "BENCH done"):
         if expected not in text:
             raise Failure(f"the simulation log has no '{expected}' line")
     unknown = []

@@ -1,0 +1,92 @@
+The project's own checks on bad inputs
+======================================
+
+Each check that the project writes must fail on a bad input. ``scripts/probe_checks.py``
+(``make probes``, and the last step of ``make signoff``) damages one copy of a real
+input for each check, runs the check on it and fails unless the check exits non-zero
+with its own FAIL line. ``make reset-check``, part of ``make ci``, runs the four-state
+reset check on both levels' RTL and then its probe.
+
+Run K1
+------
+
+2026-12-25, on the working build from which T7 and P26 came (the tile's final netlist
+and sign-off folder of T7), at commit 2d8fbc7 with the scripts of this record's commit.
+The first version of the reset probe made the tile's load-valid output register
+(``rd_valid`` in the return pipe) hold its value during reset. The check passed it, and
+rightly: that register takes a known value from a reset register on the first clock
+after release. The second version made the store-buffer entries' valid flags hold their
+value during reset, a real missing reset:
+
+.. code-block:: text
+
+   PASS reset_four_state lsu_tile RTL: 12 outputs known for 200 clk cycles after reset,
+   unknown outputs: none (1 s)
+
+The check, as it then stood, held every input low after release. Each unknown valid
+flag reaches the outputs only through an AND with an idle input (a store being
+presented, a load, a drain grant), so it never showed. The check now follows its idle
+window with 200 cycles in which every functional input takes seeded random values
+(``scan_en`` and ``test_mode`` stay low). On the same bad input it fails:
+
+.. code-block:: text
+
+   FAIL reset_four_state lsu_tile RTL: 6 of 12 outputs unknown after reset: xb_dr_valid,
+   xb_dr_addr, xb_dr_be, xb_dr_data, xb_dr_stamp, sts_sb_overflow (2 s)
+
+and on the design itself it passes at both levels, on the RTL and on the final
+netlists of T7 and P26:
+
+.. code-block:: text
+
+   PASS reset_four_state lsu_tile RTL: 12 outputs known for 200 idle and 200 random-input clk cycles after reset, unknown outputs: none (3 s)
+   PASS reset_four_state tourmalet_lsu RTL: 6 outputs known for 200 idle and 200 random-input clk cycles after reset, unknown outputs: none (30 s)
+   PASS reset_four_state lsu_tile netlist: 12 outputs known for 200 idle and 200 random-input clk cycles after reset, unknown outputs: none (19 s)
+   PASS reset_four_state tourmalet_lsu netlist: 6 outputs known for 200 idle and 200 random-input clk cycles after reset, unknown outputs: none (188 s)
+
+The earlier passes of this check recorded for T7 and P19 to P26, and for R1, were of
+the idle window alone.
+
+``make probes`` then gave, for every probe (times in seconds of the check's own run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - the check's last line on it
+   * - ``reset_four_state.py``
+     - the store-buffer entries' valid flags hold their value during reset
+     - ``FAIL reset_four_state lsu_tile RTL: 6 of 12 outputs unknown after reset`` (as
+       above)
+   * - ``scan_shift.py``
+     - the tile's final netlist with the scan input of ``ld_addr_q[10]`` tied to 0
+     - ``FAIL scan_shift lsu_tile: 2 problems: chain 3 trace ends after 650 flops at net
+       _05915_; scan_out[3] never shows its pattern (last 256 cycles stuck at 1)`` (99 s)
+   * - ``slvt_share.py``
+     - the tile's final layout with every RVT cell swapped to its SLVT twin
+     - ``SLVT SHARE FAIL: lsu_tile 62.02% (limit 25%)``
+   * - ``check_floorplan.py``
+     - the tile's final layout with one scan flop unplaced
+     - ``FAIL placed: 1 unplaced instances, first ld_addr_q\[0\]$_DFF_P_``
+   * - ``ir_hierarchy.py``
+     - the tile's sign-off folder with its VDD drop file short of its last 100 rows
+     - ``IR HIERARCHY FAIL (tile alone, top left out): ... VDD.voltage.csv lacks 100
+       standard cells, such as _24767_ (limit 3%)``
+   * - ``ir_maps.py``
+     - the same cut file
+     - ``IR MAPS FAIL: ... VDD.voltage.csv lacks 100 standard cells, such as _24767_``
+
+``PROBES PASS: every probed check failed on its bad input`` (1 min 49 s in all).
+
+Not probed by the script: ``flat_timing.tcl``, since one run takes tens of minutes. It
+failed on real runs of the top, as ``top_route.rst`` records: on P21 (hold -0.7 ps in
+tile 3 and a clock spread of 169.4 ps), on P24 (the clock spread alone) and on P25
+(setup -11.9 ps at SS). ``ir_hierarchy.py`` and ``scan_shift.py`` also failed on a
+real run there, the first routed top P19: VSS 3.30% at 1.25 times power, and 23 scan
+outputs looped in the routed netlist.
+
+What the probes do not show: each damages one input in one way. The reset check's
+random window drives inputs without regard to the interface's rules, so it shows that
+no unknown value reaches an output from these 400 cycles of stimulus, not from every
+sequence; a flag without reset that only a rare sequence exposes can still pass it.

@@ -65,7 +65,7 @@ otherwise; `runs/signoff.csv` holds both runs' figures. The run table is
 | top floorplan check | every item | 18 of 18 on sign-off's final database | `scripts/check_floorplan.py` on P26 | met |
 | scan chains | every register but the reset synchronisers on a chain | tile 4 chains of 1,552 and 1,553; top 40 chains | floorplan check | met |
 | scan shift simulation | every chain of each final netlist | tile passes (4 chains); top passes on P26's final netlist (40 chains, 58,523 flops with the tiles') | `scripts/scan_shift.py` | met |
-| four-state reset simulation | no control output unknown after reset | RTL of both levels and both final netlists pass (top netlist of P26) | `scripts/reset_four_state.py` | met |
+| four-state reset simulation | no control output unknown after reset | RTL of both levels and both final netlists pass (top netlist of P26), through 200 idle and 200 random-input cycles after reset (K1) | `scripts/reset_four_state.py` | met |
 | SLVT share | at most 25% per level | tile 2.83%, top 2.68% | `scripts/slvt_share.py` on T7 and P26 | met |
 | channels between tiles | at most 10 um | 5.67 um | floorplan | met |
 | clock skew across the hierarchy | 100 ps | tile alone (T7): 41.7 ps; top with its tiles (P26, as P25): 97.3 ps at SS, 91.3 ps at FF, register files counted at their arrival plus the planned 50 ps lead (121.4 and 109.1 ps without it; P24: 138.3 and 113.5 ps) | `scripts/flat_timing.tcl` | met, 2.7 ps margin |
@@ -126,6 +126,13 @@ T7 and P26. What stays open or thin:
   better than flat timing (5% of the tile's clock insertion and input paths). The
   routed ECO keeps that margin at the tiles' clock pins (commit 3ac53e5), and flat
   timing checks it.
+- The four-state reset check held every input low after release until its probe
+  (`runs/check_probes.rst`, run K1) showed that it passed store-buffer valid flags
+  without reset. It now adds 200 cycles of seeded random inputs, fails on that input
+  and passes on both levels' RTL and on T7's and P26's final netlists. The random
+  inputs ignore the interface's rules, so a flag that only a rare sequence exposes can
+  still pass it. Flat timing has no scripted probe (one run takes tens of minutes);
+  it failed on real runs of the top (P21, P24, P25).
 - Three top mutants and four tile mutants survived the last mutant runs that were
   read in full. Each changes behaviour that the interface leaves free (read data of
   an APB write, `ctl_mis_iter` while `ctl_mis_valid` is low, a reset with `test_mode`
@@ -140,16 +147,17 @@ levels, and P26's final netlists passed every gate-level run with BIST.
 
 You need these tools on the path: `signoff` (the project's sign-off command; only
 `SIGNOFF PASS` counts as signed off), OpenROAD-flow-scripts with the ASAP7 platform
-(`$FLOW_HOME`), Yosys with `read_slang`, OpenROAD, Verilator and Python 3.11. `make
-model` also needs `rumur` and a C compiler.
+(`$FLOW_HOME`), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout's
+Python module and Python 3.11. `make model` also needs `rumur` and a C compiler.
 
 The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the bench, its coverage and the mutants at both levels, places the tile, synthesises the top,
-runs `signoff run --early` on both, and holds the placed tile to the floorplan and
-scan targets. Other targets:
+It runs the bench, its coverage and the mutants at both levels, places the tile,
+synthesises the top, runs `signoff run --early` on both, holds the placed tile to the
+floorplan and scan targets, and runs the four-state reset check on both levels' RTL
+and on a bad input. Other targets:
 
 | target | what it does |
 |---|---|
@@ -159,7 +167,9 @@ scan targets. Other targets:
 | `make tile-route`, `make top-route` | clock tree, routing, the threshold ECO and GDS (the top then a setup ECO stage and its GDS again) |
 | `make views` | LEF and slow, fast and typical Liberty views of both levels |
 | `make` | the hand-off views of both levels in `build/handoff/` |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the project's own checks |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the project's own checks and their probes |
+| `make reset-check` | the four-state reset check on both levels' RTL, then on a bad input (part of `make ci`) |
+| `make probes` | each own check on a bad input made from the build's results; each must fail (`runs/check_probes.rst`) |
 | `python3 model/lsu_model.py --selftest` | the reference model's self-test |
 
 `make signoff` takes about 7 h 10 min at 8 threads from a clean clone. It has run end
