@@ -29,7 +29,8 @@ The Makefile's ``handoff`` target builds every view from a clean checkout.
        supply pins on M9), and the abstract of ``lsu_tile`` that the top uses
    * - Liberty
      - Timing models of ``tourmalet_lsu`` and ``lsu_tile`` at SS, 0.63 V,
-       100 C for setup and at FF for hold
+       100 C for setup, at FF for hold and at TT, each written from a timing
+       session with that corner alone
    * - Netlist
      - Verilog netlists of both levels after routing, with scan inserted
    * - SPEF
@@ -38,7 +39,8 @@ The Makefile's ``handoff`` target builds every view from a clean checkout.
      - Constraints of the top in ``func`` and ``shift``, as signed off
    * - IR maps
      - Static drop per rail under the power-virus workload, from the first
-       and from the final run
+       sign-off runs and from the signed-off ones (in the repository's
+       figures; ``make signoff`` draws them again from its own runs)
 
 Timing that involves the macros rests on the macro's typical-only view, so
 those figures are estimates.

@@ -57,7 +57,7 @@ def draw_text(image, text, x, y, height, anchor="left"):
                 image[py, px] = image[py, px] * (1.0 - min(value, 1.0))
 
 
-def render(run, rail, level, die, output):
+def render(run, rail, level, die, output, label=None):
     drop, row, volts, drops = worst_drop(run, rail)
     width_um, height_um = die
     points = numpy.array([(entry[1], entry[2], value) for value, entry in drops])
@@ -101,15 +101,16 @@ def render(run, rail, level, die, output):
                   bar_left + BAR_WIDTH + 8, y + 5, 11)
 
     # Label the map
+    # The title starts at the image's edge, so that it fits the width at any supply.
     draw_text(image, f"{level}  {rail}  static IR drop, worst {drop * 1e3:.2f} millivolts "
-              f"({100.0 * drop / volts:.2f}% of {volts} V)", LEFT, 22, 14)
+              f"({100.0 * drop / volts:.2f}% of {volts} V)", 8, 22, 12)
     # The kit's font has capitals only, so units are spelled out.
-    draw_text(image, f"run {os.path.relpath(run, ROOT)}, at the run's power; grey: no cell pin",
-              LEFT, 44, 11)
+    source = label or f"run {os.path.relpath(run, ROOT)}"
+    draw_text(image, f"{source}, at the run's power; grey: no cell pin", 8, 44, 11)
     draw_text(image, "millivolts  %", bar_left, TOP - 8, 10)
     draw_text(image, "0", LEFT, TOP + map_height + 18, 11)
     draw_text(image, f"{width_um:.1f} um", LEFT + MAP_WIDTH, TOP + map_height + 18, 11, "right")
-    draw_text(image, f"{height_um:.1f} um", LEFT - 4, TOP + 10, 11, "right")
+    draw_text(image, f"{height_um:.1f} um", LEFT - 4, TOP + 10, 10, "right")
     image[TOP - 1, LEFT - 1:LEFT + MAP_WIDTH + 1] = 0.0
     image[TOP + map_height, LEFT - 1:LEFT + MAP_WIDTH + 1] = 0.0
     image[TOP - 1:TOP + map_height + 1, LEFT - 1] = 0.0
@@ -134,6 +135,7 @@ def main():
     parser = argparse.ArgumentParser(description="per-rail IR drop maps of one signoff run")
     parser.add_argument("run", help="signoff folder of a level, such as build/signoff/lsu_tile")
     parser.add_argument("--out", default=os.path.join(ROOT, "build/hier/maps"), help="output folder")
+    parser.add_argument("--label", help="the run's name for the map's second line (default: its folder)")
     arguments = parser.parse_args()
     run = os.path.abspath(arguments.run)
     try:
@@ -151,7 +153,7 @@ def main():
         written = []
         for rail in RAILS:
             print(f"ir_maps: {level} {rail}: reading {os.path.relpath(run, ROOT)}/ir/{rail}.voltage.csv")
-            path, drop, volts = render(run, rail, level, die, arguments.out)
+            path, drop, volts = render(run, rail, level, die, arguments.out, arguments.label)
             print(f"ir_maps: {level} {rail}: worst {drop * 1e3:.3f} mV, wrote {os.path.relpath(path, ROOT)}")
             written.append(f"{rail} {drop * 1e3:.2f} mV")
     except (Failure, OSError, ValueError) as failure:

@@ -81,7 +81,11 @@ the plan's estimate was low; the specification records the recount.
 
 The per-rail IR maps of both levels are in `doc/figures/ir/`, written by
 `scripts/ir_maps.py` from the sign-off runs' `ir` output (tile: run T6; top: run P19).
-They are the maps from before any hot-spot work.
+They are the maps from before any hot-spot work. The maps of the signed-off runs (tile
+T7, top P26) are in `doc/figures/ir/final/`, written by the same script (`--label` names
+the run) from the `ir` output of those runs' sign-off: the top's worst VDD drop is 9.21
+mV (1.32%) at (151.5, 366.9) um in the top logic's column, against 10.74 mV (1.53%) on
+P19, and its worst VSS drop 7.28 mV (1.04%).
 
 ## Open items
 
