@@ -76,13 +76,19 @@ the idle window alone.
    * - ``ir_maps.py``
      - the same cut file
      - ``IR MAPS FAIL: ... VDD.voltage.csv lacks 100 standard cells, such as _24767_``
+   * - ``flat_timing.tcl``
+     - the tile's SS parasitics with their capacitance unit tripled (``*C_UNIT 3 PF``),
+       run on the tile alone at SS in ``func`` (the good input gives setup +3.4 ps there)
+     - ``FLAT TIMING FAIL (tile): worst setup -563.7 ps, worst hold 32.6 ps, clock spread
+       80.8 ps (limit 100)`` (19 s)
 
-``PROBES PASS: every probed check failed on its bad input`` (1 min 49 s in all).
+``PROBES PASS: every probed check failed on its bad input`` (2 min 17 s in all).
 
-Not probed by the script: ``flat_timing.tcl``, since one run takes tens of minutes. It
-failed on real runs of the top, as ``top_route.rst`` records: on P21 (hold -0.7 ps in
-tile 3 and a clock spread of 169.4 ps), on P24 (the clock spread alone) and on P25
-(setup -11.9 ps at SS). ``ir_hierarchy.py`` and ``scan_shift.py`` also failed on a
+The flat timing probe runs the tile alone at one corner and mode, since a run across
+the whole hierarchy takes tens of minutes. Across the hierarchy the check failed on
+real runs of the top, as ``top_route.rst`` records: on P21 (hold -0.7 ps in tile 3 and
+a clock spread of 169.4 ps), on P24 (the clock spread alone) and on P25 (setup -11.9 ps
+at SS). ``ir_hierarchy.py`` and ``scan_shift.py`` also failed on a
 real run there, the first routed top P19: VSS 3.30% at 1.25 times power, and 23 scan
 outputs looped in the routed netlist.
 

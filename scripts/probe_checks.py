@@ -7,9 +7,9 @@ made (the text or object it edits is not found), or whose check passes, fails th
 script. The inputs are those of `make signoff`: both levels' final netlists and the
 tile's sign-off folder.
 
-Flat timing across the hierarchy is not probed here: one run of it takes tens of
-minutes. It failed on real runs of the top, on the clock spread and on setup, as the
-records of those runs show.
+Flat timing is probed on the tile alone at one corner and mode (a run across the whole
+hierarchy takes tens of minutes). It also failed on real runs of the top, on the clock
+spread and on setup, as the records of those runs show.
 """
 
 import argparse
@@ -54,10 +54,11 @@ def odb_edit(source, target, tcl, work):
     return run.stdout
 
 
-def run_check(command, fail_text, log):
-    """Run a check; return (caught, last lines)."""
+def run_check(command, fail_text, log, settings=None):
+    """Run a check; return (caught, exit code, its FAIL line, seconds)."""
     start = time.time()
-    run = subprocess.run(command, capture_output=True, text=True, cwd=ROOT, timeout=3600)
+    environment = dict(os.environ, **(settings or {}))
+    run = subprocess.run(command, capture_output=True, text=True, cwd=ROOT, timeout=3600, env=environment)
     with open(log, "w") as file:
         file.write(" ".join(command) + "\n" + run.stdout + run.stderr)
     lines = [line for line in (run.stdout + run.stderr).splitlines() if fail_text in line]
@@ -158,6 +159,22 @@ def probe_ir_maps(work):
     return ([sys.executable, "scripts/ir_maps.py", folder, "--out", os.path.join(work, "maps")], "IR MAPS FAIL")
 
 
+def probe_flat_timing(work):
+    """Flat timing: the tile's SS parasitics with their capacitance unit tripled (tile alone, SS, func)."""
+    folder = os.path.join(work, "signoff_scaled")
+    if os.path.exists(folder):
+        shutil.rmtree(folder)
+    os.makedirs(os.path.join(folder, "parasitics"))
+    for entry in os.listdir(TILE_SIGNOFF):
+        if entry != "parasitics":
+            os.symlink(os.path.join(TILE_SIGNOFF, entry), os.path.join(folder, entry))
+    edit_text(os.path.join(TILE_SIGNOFF, "parasitics/SS.spef"), os.path.join(folder, "parasitics/SS.spef"),
+              r"^\*C_UNIT 1 PF$", "*C_UNIT 3 PF")
+    settings = {"FLAT_LEVEL": "tile", "FLAT_TILE_RUN": folder, "FLAT_CORNERS": "SS", "FLAT_MODES": "func",
+                "FLAT_OUT": os.path.join(work, "out")}
+    return ["sta", "-no_splash", "-exit", "scripts/flat_timing.tcl"], "FLAT TIMING FAIL", settings
+
+
 PROBES = [
     ("reset_four_state.py", probe_reset),
     ("scan_shift.py", probe_scan),
@@ -165,6 +182,7 @@ PROBES = [
     ("check_floorplan.py", probe_floorplan),
     ("ir_hierarchy.py", probe_ir_hierarchy),
     ("ir_maps.py", probe_ir_maps),
+    ("flat_timing.tcl", probe_flat_timing),
 ]
 
 
@@ -182,13 +200,14 @@ def main():
         work = os.path.join(arguments.work, name.split(".")[0])
         os.makedirs(work, exist_ok=True)
         try:
-            command, fail_text = probe(work)
+            command, fail_text, *settings = probe(work)
         except (ProbeError, OSError, subprocess.TimeoutExpired) as error:
             print(f"PROBE FAIL {name}: the bad input could not be made: {error}", flush=True)
             missed.append(name)
             continue
         try:
-            caught, code, line, seconds = run_check(command, fail_text, os.path.join(work, "check.log"))
+            caught, code, line, seconds = run_check(command, fail_text, os.path.join(work, "check.log"),
+                                                    settings[0] if settings else None)
         except subprocess.TimeoutExpired:
             print(f"PROBE FAIL {name}: the check timed out", flush=True)
             missed.append(name)

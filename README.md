@@ -135,8 +135,9 @@ T7 and P26. What stays open or thin:
   without reset. It now adds 200 cycles of seeded random inputs, fails on that input
   and passes on both levels' RTL and on T7's and P26's final netlists. The random
   inputs ignore the interface's rules, so a flag that only a rare sequence exposes can
-  still pass it. Flat timing has no scripted probe (one run takes tens of minutes);
-  it failed on real runs of the top (P21, P24, P25).
+  still pass it. The probe of flat timing runs the tile alone at SS (a run across the
+  hierarchy takes tens of minutes); across it, the check failed on real runs of the top
+  (P21, P24, P25).
 - Three top mutants and four tile mutants survived the last mutant runs that were
   read in full. Each changes behaviour that the interface leaves free (read data of
   an APB write, `ctl_mis_iter` while `ctl_mis_valid` is low, a reset with `test_mode`
