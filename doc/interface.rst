@@ -658,3 +658,8 @@ Test mode
 In ``func`` hold ``scan_en`` and ``test_mode`` at 0. In ``shift`` hold both at 1,
 run both clocks at 10 ns and hold ``rst_n`` and ``presetn`` high. ``test_mode``
 bypasses the reset synchronisers and ``scan_en`` opens every clock gate.
+
+With ``test_mode`` at 1 and ``scan_en`` at 0, a reset reaches the registers through
+the plain flops after each synchroniser only, so the tester controls it directly.
+It clears what it clears in ``func``, and an APB access during a core reset gets
+``apb_pslverr`` as in ``func``. The bench's ``+test=reset`` run checks both.

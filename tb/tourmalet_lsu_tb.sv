@@ -2580,6 +2580,33 @@ module tourmalet_lsu_tb;
       access_after_core_reset(position);
     end
 
+    // A core reset with test_mode high, which bypasses the reset synchronisers: it still
+    // clears CTRL, and an APB access during it still gets apb_pslverr
+    $display("[%0d] reset: core reset through the test-mode bypass", cycle);
+    idle(LATENCY + 4);
+    test_mode = 1'b1;
+    idle(4);
+    apb_write(REG_CTRL, 32'h0000_0155);
+    apb_expect(REG_CTRL, 32'h0000_0155);
+    fork
+      core_reset_pulse(1'b0);
+      begin
+        repeat (6) begin
+          @(negedge pclk);
+        end
+        apb_read(REG_ID, data, 1'b1);
+      end
+    join
+    repeat (8) begin
+      @(negedge pclk);
+    end
+    apb_expect(REG_CTRL, 32'h1ff);
+    apb_expect(REG_ID, ID_VALUE);
+    column_enable = '1;
+    mis_enable = 1'b1;
+    test_mode = 1'b0;
+    idle(8);
+
     // Traffic still works after all that
     idle(20);
     run_random(200);

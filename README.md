@@ -56,7 +56,7 @@ otherwise; `runs/signoff.csv` holds both runs' figures. The run table is
 | top slew and capacitance | 320 ps; Liberty | pass at every corner | P26 sign-off | met |
 | gate simulation | every run on both netlists, four starts | tile 24 of 24; top 24 of 24 | T7 and P26 sign-off | met |
 | coverage | 90% of lines and branches | tile 100% and 98.5%; top 100% and 99.4% | T7 and P22 sign-off | met |
-| mutants | 26 of 30, 14 of 20 control | tile 29 of 30, 17 of 20 control; top passes (3 control survivors) | T7 and P22 sign-off | met |
+| mutants | 26 of 30, 14 of 20 control | tile 29 of 30, 17 of 20 control; top 30 of 30, 18 of 20 control | CI on b0318dd (tile), run M1 (top), `runs/mutants.rst` | met |
 | DRC and LVS | no error beyond a stock block's | tile and top pass (metal traced to pins) | T7 and P26 sign-off | met |
 | static IR drop inside a level | 1.9% at measured power (top), 0.5% (tile) | tile 0.35% VDD, 0.33% VSS; top VDD 1.32%, VSS 1.04% | T7 and P26 sign-off | met |
 | static IR drop at 1.25 x power, whole block | 3% per rail | VDD 2.08%, VSS 1.71% | `scripts/ir_hierarchy.py` on P26 | met |
@@ -138,15 +138,20 @@ T7 and P26. What stays open or thin:
   still pass it. The probe of flat timing runs the tile alone at SS (a run across the
   hierarchy takes tens of minutes); across it, the check failed on real runs of the top
   (P21, P24, P25).
-- Three top mutants and four tile mutants survived the last mutant runs that were
-  read in full. Each changes behaviour that the interface leaves free (read data of
-  an APB write, `ctl_mis_iter` while `ctl_mis_valid` is low, a reset with `test_mode`
-  high) or that no legal stimulus reaches.
+- Two top mutants and four tile mutants survive (`runs/mutants.rst`). Each changes
+  behaviour that the interface leaves free (read data outside a read, drain outputs
+  and `ctl_mis_iter` while their valid is low) or that no legal stimulus reaches (APB
+  write data held through a transfer, a stamp offset shared by all tiles, a squash
+  term that the entry's own term covers). These answers come from reading the RTL,
+  not from runs. A third top survivor, a reset with `test_mode` high, which the
+  interface does define, is now caught by `+test=reset`.
 
 The RTL is frozen at commit 860095c: `rtl/` has not changed since, and the runs after
 it (T7, P19 to P26) changed only flow, constraints and scripts. On it the bench passes
 16 of 16 runs at the top and 15 of 15 at the tile, coverage and mutants pass at both
-levels, and P26's final netlists passed every gate-level run with BIST.
+levels, and P26's final netlists passed every gate-level run with BIST. The bench
+changed after P26: `+test=reset` gained a reset with `test_mode` high (run M1, top
+bench 16 of 16 and mutants as above); P26's own sign-off ran the bench before it.
 
 ## Using the repository
 
