@@ -16,6 +16,10 @@ Runs
   on the working checkout with the bench of this record's commit: top 30 of 30 (one
   more proved equivalent) and 18 of 20 control; bench 16 of 16, lock passed.
 
+The changed bench was also run on the final netlists of T7 and P26:
+``signoff run ... --only lock,gatesim`` passed 24 of 24 gate-level runs at each level
+(top 162 s, tile 173 s), the ``+test=reset`` runs with the test-mode reset among them.
+
 Survivors at the top
 --------------------
 

@@ -150,8 +150,10 @@ The RTL is frozen at commit 860095c: `rtl/` has not changed since, and the runs 
 it (T7, P19 to P26) changed only flow, constraints and scripts. On it the bench passes
 16 of 16 runs at the top and 15 of 15 at the tile, coverage and mutants pass at both
 levels, and P26's final netlists passed every gate-level run with BIST. The bench
-changed after P26: `+test=reset` gained a reset with `test_mode` high (run M1, top
-bench 16 of 16 and mutants as above); P26's own sign-off ran the bench before it.
+changed after P26: `+test=reset` gained a reset with `test_mode` high. With it the top
+bench passes 16 of 16 and the mutants as above (run M1), and the final netlists of T7
+and P26 pass 24 of 24 gate-level runs each (`runs/mutants.rst`); P26's own sign-off
+ran the bench before the change.
 
 ## Using the repository
 
