@@ -15,6 +15,8 @@ Runs
 - Run M1, ``signoff run signoff/tourmalet_lsu.toml --only lock,design,bench,coverage,mutants``
   on the working checkout with the bench of this record's commit: top 30 of 30 (one
   more proved equivalent) and 18 of 20 control; bench 16 of 16, lock passed.
+- CI run on commit 44d53a4, which holds that bench: the tile's survivors as on
+  b0318dd, and the top's two, 90 and 97.
 
 The changed bench was also run on the final netlists of T7 and P26:
 ``signoff run ... --only lock,gatesim`` passed 24 of 24 gate-level runs at each level
