@@ -7,6 +7,15 @@ synth = "build/tourmalet_lsu/synth.v"
 odb = "build/tourmalet_lsu/orfs/results/asap7/tourmalet_lsu/base/6_final.odb"
 gds = "build/tourmalet_lsu/orfs/results/asap7/tourmalet_lsu/base/6_final.gds"
 
+# The top's setup ECO stage (flow/tourmalet_lsu/setup_eco.tcl) only swaps cells of setup
+# paths to their SLVT twins on the routed database: sign-off compares the final database
+# with the routed one that the stage started from.
+[frozen]
+start = "build/tourmalet_lsu/routed.odb"
+keep = ["logic", "placement", "clock_tree", "pins", "outline"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "the setup ECO stage swaps threshold flavours in place and leaves the routing as it is"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tourmalet_lsu.sdc"]
