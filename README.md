@@ -26,7 +26,9 @@ finished at this commit (see Open items).**
 `lsu_tile` gives `SIGNOFF PASS` (run T7 with its threshold-voltage ECO, commit
 9c2d10b). `tourmalet_lsu` run P26 (the flow of commit a5af331: run P25's routed top,
 whose clock was balanced on the routed design, then the top's setup ECO stage) gives
-`SIGNOFF PASS`, 29 checks passed: setup +30.2 ps at SS, hold +5.0 ps at FF, port skew
+`SIGNOFF PASS`, 31 checks passed in its second sign-off run at commit 113bf28, which
+also freezes the routed database against the setup ECO (29 in the first, with the same
+figures): setup +30.2 ps at SS, hold +5.0 ps at FF, port skew
 50.2 ps at FF (limit 58.8 ps), clock slew 41.5 ps, DRC, LVS, gate simulation,
 equivalence, power and IR pass. The project's flat timing across the hierarchy passes
 on P26: setup +16.9 ps at SS, hold +3.1 ps at FF, clock spread 97.3 ps at SS and 91.3
@@ -49,7 +51,7 @@ otherwise; `runs/signoff.csv` holds both runs' figures. The run table is
 | bench on RTL | all runs pass | 16 of 16 at the top, 15 of 15 at the tile | T7 and P26 sign-off | met |
 | tile sign-off | `SIGNOFF PASS` | PASS, 26 checks | T7 | met |
 | tile setup and hold, SS and FF, both modes | 0 ps | setup +3.4 ps, hold +0.9 ps | T7 sign-off | met |
-| top sign-off | `SIGNOFF PASS` | PASS, 29 checks | P26 | met |
+| top sign-off | `SIGNOFF PASS` | PASS, 31 checks (the ECO frozen against the routed database) | P26, second sign-off run (113bf28) | met |
 | top setup at SS | 0 ps | +30.2 ps (drain queue 1 head stamp into a clock-gate enable; worst port path +35.8 ps) | P26 sign-off | met |
 | top hold, both modes | 0 ps | +5.0 ps at FF, +11.1 ps at TT, +20.9 ps at SS | P26 sign-off | met |
 | top clock slew and port skew | 60 ps; 58.8 ps | clock slew 41.5 ps; port skew 42.6 ps at SS, 48.1 ps at TT, 50.2 ps at FF, 0 of 158 over | P26 sign-off | met |
