@@ -67,3 +67,21 @@ On this rebuilt tile the project's scripts were run again and pass: ``scan_shift
 (4 chains, 6,209 flops, 1,873 shift cycles), ``reset_four_state.py --netlist`` (12
 outputs known for 200 cycles after reset) and ``check_floorplan.py`` on sign-off's
 final database (11 of 11, 55.9% of the core).
+
+T7's sign-off again, with the changed bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench's ``+test=reset`` gained a core reset under ``test_mode`` after T7
+(``mutants.rst``). ``signoff run signoff/lsu_tile.toml -j 4`` on T7's databases at
+commit dd36981 (2026-12-25, 16 min, beside release run R2), without ``--record``, so
+the figures were compared with ``runs/signoff.csv``::
+
+    PASS  bench        15 of 15 items passed, 719 s
+    PASS  gatesim      24 of 24 items passed
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS lsu_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+Every figure equals T7's (setup +3.4 ps, hold +0.9 ps, power 10.69 mW). The tile's
+threshold ECO rewrites ``6_final.odb`` in place inside its routing stage, so no
+database from just before it is kept; a ``[frozen]`` comparison from the routed
+``5_route.odb`` was not tried, and the tile has no ``[frozen]`` section.

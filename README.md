@@ -24,7 +24,8 @@ signoff` has run end to end from a clean clone in two invocations, which rebuilt
 and P26 and passed (release run R1); one uninterrupted invocation, run R2, had not
 finished at this commit (see Open items).**
 `lsu_tile` gives `SIGNOFF PASS` (run T7 with its threshold-voltage ECO, commit
-9c2d10b). `tourmalet_lsu` run P26 (the flow of commit a5af331: run P25's routed top,
+9c2d10b; 27 checks in its second sign-off run at commit dd36981, with the changed
+bench). `tourmalet_lsu` run P26 (the flow of commit a5af331: run P25's routed top,
 whose clock was balanced on the routed design, then the top's setup ECO stage) gives
 `SIGNOFF PASS`, 31 checks passed in its second sign-off run at commit 113bf28, which
 also freezes the routed database against the setup ECO (29 in the first, with the same
@@ -49,7 +50,7 @@ otherwise; `runs/signoff.csv` holds both runs' figures. The run table is
 | throughput | 8 loads and 8 stores per cycle | 8.0 and 8.0 | bench, `+test=virus` | met |
 | load latency | at most 9 cycles, equal for every load | 8 in every run | bench | met |
 | bench on RTL | all runs pass | 16 of 16 at the top, 15 of 15 at the tile | T7 and P26 sign-off | met |
-| tile sign-off | `SIGNOFF PASS` | PASS, 26 checks | T7 | met |
+| tile sign-off | `SIGNOFF PASS` | PASS, 27 checks | T7, second sign-off run (dd36981) | met |
 | tile setup and hold, SS and FF, both modes | 0 ps | setup +3.4 ps, hold +0.9 ps | T7 sign-off | met |
 | top sign-off | `SIGNOFF PASS` | PASS, 31 checks (the ECO frozen against the routed database) | P26, second sign-off run (113bf28) | met |
 | top setup at SS | 0 ps | +30.2 ps (drain queue 1 head stamp into a clock-gate enable; worst port path +35.8 ps) | P26 sign-off | met |
