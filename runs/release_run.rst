@@ -149,5 +149,50 @@ Run R2
 Started 2026-12-25 16:30 UTC: ``git clone`` of commit 9b9f397 beside the working
 checkout, with its ``build`` folder empty, and ``make signoff`` there in one
 invocation at 8 threads. Unlike R1's clone, this one sits where ``signoff`` finds the
-locked limits, so both sign-off runs compare them. By R1's stage times it needs about
-7 h 10 min.
+locked limits, so both sign-off runs compare them. The machine also ran CI three times
+and two full sign-off runs of the working checkout beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - finished (UTC)
+     - compared with the working build of T7, P24, P25 and P26
+   * - tile synthesis to GDS and views
+     - 17:50
+     - ``6_final.v``, ``6_final.def`` and the slow, fast and typical views and LEF
+       identical byte for byte to T7's; ``6_final.spef`` identical but for its date
+       line; ``6_final.gds`` identical by ``LayoutDiff``
+   * - top synthesis, floorplan and placement
+     - 18:01
+     - ``synth.odb`` and ``placed.odb`` identical byte for byte; ``synth.v`` identical
+       once the root path is replaced
+   * - top clock tree (27 min)
+     - 18:28
+     - ``4_cts.odb`` and ``4_cts.sdc`` identical byte for byte
+   * - top global route
+     - 18:41
+     - ``5_1_grt.odb`` and ``5_1_grt.sdc`` identical byte for byte to P24's
+   * - top detailed routing with the clock balance and both ECO passes (2 h 24 min,
+       31.6 GB peak)
+     - 21:06
+     - ``5_2_route.odb`` identical byte for byte to P25's
+   * - top final report, threshold ECO and GDS
+     - 21:13
+     - ``routed.odb`` identical byte for byte to P25's
+   * - top setup ECO stage and its GDS
+     - 21:16
+     - ``setup_eco: round 0, 15 paths under 30.0 ps, 81 cells swapped, worst setup
+       30.22 ps``; ``final.odb``, ``6_final.odb``, ``6_final.v`` and ``6_final.def``
+       identical byte for byte to P26's, ``6_final.spef`` but for its date line,
+       ``6_final.gds`` by ``LayoutDiff``
+   * - top views
+     - 21:18
+     - slow, fast and typical Liberty and LEF identical byte for byte to P26's
+
+So one invocation of ``make signoff`` rebuilt T7 and P26 from a clean clone, to both
+GDS and every view, in 4 h 48 min. The sign-off runs and the project's scripts
+followed, at commit 9b9f397's configuration and bench (before the ``[frozen]`` section,
+the bench's test-mode reset and the probes). When this record was written the tile's
+sign-off run was under way, with the locked limits compared (``PASS lock 2 of 2 items
+passed``); its result and those after it are not recorded here.

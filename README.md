@@ -21,8 +21,9 @@ middle column and the sixteen register files on the east edge.
 
 **State: both levels give `SIGNOFF PASS`, and every project check passes. `make
 signoff` has run end to end from a clean clone in two invocations, which rebuilt T7
-and P26 and passed (release run R1); one uninterrupted invocation, run R2, had not
-finished at this commit (see Open items).**
+and P26 and passed (release run R1). One uninterrupted invocation, run R2, rebuilt T7
+and P26 byte for byte to both GDS and every view in 4 h 48 min; its sign-off runs had
+not finished at this commit (see Open items).**
 `lsu_tile` gives `SIGNOFF PASS` (run T7 with its threshold-voltage ECO, commit
 9c2d10b; 27 checks in its second sign-off run at commit dd36981, with the changed
 bench). `tourmalet_lsu` run P26 (the flow of commit a5af331: run P25's routed top,
@@ -106,10 +107,12 @@ T7 and P26. What stays open or thin:
   identical to P26's), both sign-off runs (`SIGNOFF PASS`, 25 and 28 checks) and
   every project script, with exit 0 after 1 h 36 min. That clone had no locked limits
   beside it, so its two sign-off runs compared none; the runs of T7 and P26 in the
-  working checkout compared them on the same databases. The whole target takes about
-  7 h 10 min at 8 threads. Run R2, one invocation in a clean clone of 9b9f397 placed
-  where `signoff` finds the locked limits, was started at 16:30 UTC on 2026-12-25 and
-  had not finished at this commit. In this working build the tile's floorplan stamp
+  working checkout compared them on the same databases. Run R2, one invocation in a
+  clean clone of 9b9f397 placed where `signoff` finds the locked limits, started at
+  16:30 UTC on 2026-12-25, rebuilt T7 and P26 byte for byte (netlists, DEF, databases,
+  views; GDS by `LayoutDiff`) to both GDS and every view in 4 h 48 min, with the top's
+  detailed routing in 2 h 24 min. Its sign-off runs and scripts, about 1.5 h more, had
+  not finished at this commit and are not recorded. In this working build the tile's floorplan stamp
   differs (its script gained the top's parts; R1 shows that its output does not), so
   `make` here would rerun the tile and everything after it.
 - The clock spread across the hierarchy is met with little margin (97.3 ps at SS).
@@ -187,9 +190,9 @@ and on a bad input. Other targets:
 | `make probes` | each own check on a bad input made from the build's results; each must fail (`runs/check_probes.rst`) |
 | `python3 model/lsu_model.py --selftest` | the reference model's self-test |
 
-`make signoff` takes about 7 h 10 min at 8 threads from a clean clone. It has run end
-to end in two invocations in one clone (R1, `runs/release_run.rst`), which rebuilt T7
-and P26 and passed; see Open items. `build/` holds every
+`make signoff` takes 6 to 7 hours at 8 threads from a clean clone (R2 reached both GDS
+in 4 h 48 min). It has run end to end in two invocations in one clone (R1,
+`runs/release_run.rst`), which rebuilt T7 and P26 and passed; see Open items. `build/` holds every
 result and is never committed. Each stage reruns when the content of its inputs
 changes (`flow/stamp.py`), not their dates.
 
