@@ -417,3 +417,14 @@ that decided something.
      - 0 (detailed route), drc passes
      - 7,470.2 (top cells only)
      - ``release_run.rst``
+   * - R2
+     - 9b9f397
+     - both
+     - one invocation of ``make signoff`` from a clean clone: tile identical to T7, top identical to P24 to global route, to P25 after detailed routing and to P26 after the setup ECO, both GDS and every view in 4 h 48 min; sign-off runs not recorded
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - ``release_run.rst``

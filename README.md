@@ -112,9 +112,9 @@ T7 and P26. What stays open or thin:
   16:30 UTC on 2026-12-25, rebuilt T7 and P26 byte for byte (netlists, DEF, databases,
   views; GDS by `LayoutDiff`) to both GDS and every view in 4 h 48 min, with the top's
   detailed routing in 2 h 24 min. Its sign-off runs and scripts, about 1.5 h more, had
-  not finished at this commit and are not recorded. In this working build the tile's floorplan stamp
-  differs (its script gained the top's parts; R1 shows that its output does not), so
-  `make` here would rerun the tile and everything after it.
+  not finished at this commit and are not recorded. In this working build the tile's
+  floorplan stamp differs (its script gained the top's parts; R1 and R2 show that its
+  output does not), so `make` here would rerun the tile and everything after it.
 - The clock spread across the hierarchy is met with little margin (97.3 ps at SS).
   The routed balance delays the top's early leaves to the earliest tile's mean and
   does not move the tiles: tiles 2 and 3 are clocked about 30 ps after tiles 0 and 7
