@@ -194,7 +194,7 @@ So one invocation of ``make signoff`` rebuilt T7 and P26 from a clean clone, to 
 GDS and every view, in 4 h 48 min. The sign-off runs and the project's scripts
 followed, at commit 9b9f397's configuration and bench (before the ``[frozen]`` section,
 the bench's test-mode reset and the probes). When this record was written the tile's
-sign-off run had ended at 21:33 with the locked limits compared::
+sign-off run had ended at 21:27 with the locked limits compared::
 
     PASS  lock         2 of 2 items passed, 0 s
     SIGNOFF PASS lsu_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
