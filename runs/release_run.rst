@@ -199,5 +199,14 @@ sign-off run had ended at 21:27 with the locked limits compared::
     PASS  lock         2 of 2 items passed, 0 s
     SIGNOFF PASS lsu_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
 
-and the top's sign-off run was under way; its result and the scripts after it are not
-recorded here.
+and the top's, at 22:00, also with the locked limits compared::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    figures: ... cell_area_um2=7470.2 ... power_mw=231.16 period_ns=1.176 setup_slack_ns=0.030223 hold_slack_ns=0.005012 ...
+    SIGNOFF PASS tourmalet_lsu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Both runs wrote their figures with ``--record``, and the clone's ``runs/signoff.csv``
+and ``signoff/tourmalet_lsu.bumps.toml`` were unchanged after them, so every recorded
+figure equals T7's and P26's. The project's scripts were running when this record was
+written (``scan_shift.py`` had passed on the tile); their results are not recorded
+here.

@@ -420,11 +420,11 @@ that decided something.
    * - R2
      - 9b9f397
      - both
-     - one invocation of ``make signoff`` from a clean clone: tile identical to T7, top identical to P24 to global route, to P25 after detailed routing and to P26 after the setup ECO, both GDS and every view in 4 h 48 min; sign-off runs not recorded
-     - not read
-     - not read
-     - not read
-     - not read
-     - not read
-     - not read
+     - one invocation of ``make signoff`` from a clean clone: tile identical to T7, top identical to P24 to global route, to P25 after detailed routing and to P26 after the setup ECO, both GDS and every view in 4 h 48 min; SIGNOFF PASS at both levels with the lock compared; scripts not recorded
+     - +30.2 signed off (SS)
+     - 0
+     - +5.0 signed off (FF)
+     - 0
+     - 0 (detailed route), drc passes
+     - 7,470.2 (top cells only)
      - ``release_run.rst``

@@ -22,8 +22,9 @@ middle column and the sixteen register files on the east edge.
 **State: both levels give `SIGNOFF PASS`, and every project check passes. `make
 signoff` has run end to end from a clean clone in two invocations, which rebuilt T7
 and P26 and passed (release run R1). One uninterrupted invocation, run R2, rebuilt T7
-and P26 byte for byte to both GDS and every view in 4 h 48 min, and its tile sign-off
-run passed; its top sign-off run had not finished at this commit (see Open items).**
+and P26 byte for byte to both GDS and every view in 4 h 48 min, and both its sign-off
+runs passed with the locked limits compared; its scripts had not finished at this
+commit (see Open items).**
 `lsu_tile` gives `SIGNOFF PASS` (run T7 with its threshold-voltage ECO, commit
 9c2d10b; 27 checks in its second sign-off run at commit dd36981, with the changed
 bench). `tourmalet_lsu` run P26 (the flow of commit a5af331: run P25's routed top,
@@ -111,9 +112,11 @@ T7 and P26. What stays open or thin:
   clean clone of 9b9f397 placed where `signoff` finds the locked limits, started at
   16:30 UTC on 2026-12-25, rebuilt T7 and P26 byte for byte (netlists, DEF, databases,
   views; GDS by `LayoutDiff`) to both GDS and every view in 4 h 48 min, with the top's
-  detailed routing in 2 h 24 min. Its tile sign-off run then gave `SIGNOFF PASS`, 26
-  checks with the locked limits compared; its top sign-off run and scripts had not
-  finished at this commit and are not recorded. In this working build the tile's
+  detailed routing in 2 h 24 min. Its sign-off runs then gave `SIGNOFF PASS` at both
+  levels, 26 and 29 checks with the locked limits compared and every recorded figure
+  equal to T7's and P26's, 5 h 30 min after the clone. The project's scripts after
+  them had not finished at this commit and are not recorded (in R1 they all passed on
+  the same databases). In this working build the tile's
   floorplan stamp differs (its script gained the top's parts; R1 and R2 show that its
   output does not), so `make` here would rerun the tile and everything after it.
 - The clock spread across the hierarchy is met with little margin (97.3 ps at SS).
