@@ -97,8 +97,9 @@ P19, and its worst VSS drop 7.28 mV (1.04%).
 `signoff/pending` is empty and removed: sign-off and every project script pass on
 T7 and P26. What stays open or thin:
 
-- `make signoff` has run end to end from a clean clone only in two invocations (run
-  R1, `runs/release_run.rst`). This state's results were made stage by stage, P25 and
+- `make signoff` has run end to end from a clean clone in two invocations (run R1,
+  `runs/release_run.rst`), and in one invocation (R2) through both sign-off runs; R2's
+  scripts are not recorded. This state's results were made stage by stage, P25 and
   P26 partly by hand, as `runs/` records; R1 rebuilt them from the committed files.
   At commit edd46e1 it rebuilt the tile identical to T7 (netlist, DEF, GDS layout and
   views) and the top to its GDS identical to P25 byte for byte, in 5 h 33 min, then
