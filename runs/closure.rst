@@ -353,6 +353,135 @@ What this shows:
 - The register files came out 42 to 75 ps ahead of their bank registers after routing,
   the same cause; the balance brings those over 60 ps to 50.
 
+Why the global route's estimate is slower than extraction on the top's clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Read on copies of P28's databases with the scripts in ``runs/analysis/`` (analysis
+only, not part of the flow): the global route's database ``5_1_grt.odb``, routed again
+in the analysis session with the flow's arguments and estimated with the platform's
+layer RC (the register file below reads 506.3 ps there against 506.7 ps in the flow's
+own session), and the routed database as it stood before the post-route balance, with
+its extraction (``5_2_route_pre_eco.odb``, ``5_2_route_clock_input.spef``).
+
+Stage by stage to ``g_bank[0]``'s second register file (late arrival at SS, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - estimate
+     - extraction
+   * - ``clk_trunk_2_1/Y`` (trunk, last level)
+     - 256.6
+     - 254.6
+   * - ``clk_band_1/Y`` (band buffer, after the feed net)
+     - 338.5
+     - 331.7
+   * - ``clkbuf_regs_3_/Y`` (band's register buffer)
+     - 374.5
+     - 363.5
+   * - ``clk_macro_14_delay_0_0/A``, over ``clk_band_1_net_regs``
+     - 391.2
+     - 372.3
+   * - ``clk_macro_14/Y`` (register-file driver)
+     - 488.4
+     - 468.4
+   * - register file ``wclk``
+     - 506.3
+     - 480.1
+
+``clk_band_1_net_regs`` runs the same route in both (82.7 um of M4 and 14.3 um of M5
+on the global route, 81.7 and 11.9 um routed) but carries 17.7 fF of wire in the
+estimate and 8.4 fF extracted. Over all of the top's clock nets:
+
+.. list-table:: Wire capacitance and length of the top's clock nets, estimate against extraction
+   :header-rows: 1
+
+   * - nets
+     - count
+     - capacitance, estimate (fF)
+     - capacitance, extracted (fF)
+     - length, global route (um)
+     - length, routed (um)
+   * - trunk (2W/2S rule)
+     - 18
+     - 231.4
+     - 154.0
+     - 1361
+     - 1315
+   * - band feeds
+     - 8
+     - 100.1
+     - 79.0
+     - 552
+     - 534
+   * - band nets
+     - 8
+     - 100.4
+     - 59.2
+     - 559
+     - 541
+   * - band nets to their registers
+     - 7
+     - 48.2
+     - 22.3
+     - 264
+     - 251
+   * - register-file drivers
+     - 45
+     - 31.9
+     - 18.9
+     - 172
+     - 139
+   * - tree, upper levels
+     - 681
+     - 4695.8
+     - 4006.6
+     - 31104
+     - 24744
+   * - tree, leaves
+     - 178
+     - 819.5
+     - 700.8
+     - 5650
+     - 3841
+
+Two things make the estimate slow. The long band nets on M4 and M5 extract at 0.09 to
+0.11 fF/um against the platform's 0.17 to 0.19 fF/um, a value fitted on designs with
+dense signal routing; these nets run along the channels with few neighbours. The short
+nets of the tree are 26 to 47% longer on the global route than routed, since the
+estimate counts wire to the centres of the routing cells. The trunk's nets also extract
+lower, but a tile's clock pin (20 fF) is most of their load, which is why the tile pins
+agree within 3 ps while every level below the taps gains.
+
+Over all 8,801 clock pins (``cmp.py``) the estimate less the extraction is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - estimate
+     - top registers (ps)
+     - tile clock pins (ps)
+     - register files (ps)
+   * - platform layer RC (as in the flow)
+     - -4.7 to +57.7, median +23.7
+     - -3.0 to +1.1
+     - +7.9 to +30.1, median +22.0
+   * - layer capacitance fitted to this extraction (M2 0.134, M3 0.122, M4 0.130,
+       M5 0.123 fF/um; ``fit.py``), resistance as the platform's
+     - -55.6 to +1.7, median -24.9
+     - -28.1 to -24.9
+     - -36.1 to -5.4, median -23.8
+
+A per-layer correction therefore does not fix it: it moves every arrival about 48 ps
+earlier, the tile pins included, which the platform's values already had right. The
+error is per net (neighbours, the trunk's rule, the length to cell centres), and the
+global route cannot see it. So the flow keeps the balance of the trunk and taps on the
+global route, where it holds, and leaves the top's own leaves to the balance on the
+extracted design after detailed routing, at the cost of its router pass.
+
 The rest of P28 (the reroute of the balance and repair, the final report, the
-threshold and setup ECOs, the GDS, views and the top's sign-off) was running when this
-record was last written (04:37) and is not recorded here.
+threshold and setup ECOs, the GDS, views and the top's sign-off) stopped with the
+session (the router's log ends at 04:36, in the pass for the balance). It was resumed in the next session, at 04:59,
+from its global route (``5_1_grt.odb``) with the same commands as ``flow/flow.mk``'s
+routed-database recipe after the tree and global route.
