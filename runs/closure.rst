@@ -473,8 +473,9 @@ Over all 8,801 clock pins (``cmp.py``) the estimate less the extraction is:
      - -28.1 to -24.9
      - -36.1 to -5.4, median -23.8
 
-A per-layer correction therefore does not fix it: it moves every arrival about 48 ps
-earlier, the tile pins included, which the platform's values already had right. The
+A per-layer correction therefore does not fix it: it moves the top's registers a
+median 48.6 ps earlier, past the extraction, and the tile pins 25 ps earlier, which the
+platform's values had within 3 ps. The
 error is per net (neighbours, the trunk's rule, the length to cell centres), and the
 global route cannot see it. So the flow keeps the balance of the trunk and taps on the
 global route, where it holds, and leaves the top's own leaves to the balance on the
