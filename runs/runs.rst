@@ -461,3 +461,33 @@ that decided something.
      - 0 (detailed route), drc passes
      - 7,470.2 (top cells only)
      - ``release_run.rst``
+
+Check runs
+----------
+
+Runs of the project's checks or of a part of sign-off alone, outside the flow, that
+decided something. Their records give the commit and the full result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what ran
+     - result
+     - record
+   * - M1
+     - ``signoff run signoff/tourmalet_lsu.toml --only lock,design,bench,coverage,mutants``
+       on the working checkout with the changed bench (the mutant targets)
+     - top 30 of 30 and 18 of 20 control mutants caught; bench 16 of 16
+     - ``mutants.rst``
+   * - K1
+     - each project check on a damaged copy of a real input (T7's and P26's working
+       build), then the four-state reset check with random inputs after its idle window
+     - every probe fails its check; the reset check first passed missing resets of
+       the store-buffer valid flags, and fails them since the random window
+     - ``check_probes.rst``
+   * - K2
+     - the hand-off GDS count, the shipped SDC's check, the side-by-side job runner and
+       the IR maps' common scale, each on a bad input
+     - each fails on its bad input
+     - ``check_probes.rst``
