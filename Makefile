@@ -102,22 +102,34 @@ tile-signoff: tile-views
 
 # The top's bump feed points follow its M9 straps: they are written again from the
 # routed top before its run (the committed file changes only with the outline or grid).
-# Then the top's own checks and those across both levels, four at a time.
+# The checks that read only the netlists (scan shift, four-state reset) go beside the
+# top's sign-off run; those that read its results (flat timing, floorplan, SLVT, IR) and
+# the shipped SDC's check follow it, four at a time.
+TOP_NETLIST_CHECKS = \
+  scan_shift="scripts/scan_shift.py tourmalet_lsu $(TOP_FINAL)/6_final.v --tile $(TILE_FINAL)/6_final.v --threads 4" \
+  reset_rtl="scripts/reset_four_state.py lsu_tile && scripts/reset_four_state.py tourmalet_lsu" \
+  reset_netlist="scripts/reset_four_state.py tourmalet_lsu --netlist $(TOP_FINAL)/6_final.v --tile $(TILE_FINAL)/6_final.v"
+TOP_RESULT_CHECKS = \
+  flat_timing="sta -no_splash -exit scripts/flat_timing.tcl" \
+  floorplan="openroad -python -exit scripts/check_floorplan.py tourmalet_lsu $(BUILD)/signoff/tourmalet_lsu/layout/final.odb flow/tourmalet_lsu/config.mk" \
+  slvt="python3 scripts/slvt_share.py" \
+  ir_hierarchy="python3 scripts/ir_hierarchy.py" \
+  ir_maps="python3 scripts/ir_maps.py $(BUILD)/signoff/lsu_tile --out $(BUILD)/ir_maps && python3 scripts/ir_maps.py $(BUILD)/signoff/tourmalet_lsu --out $(BUILD)/ir_maps"
 top-signoff: handoff
 	openroad -python -exit scripts/bump_sources.py $(TOP_FINAL)/6_final.odb signoff/tourmalet_lsu.bumps.toml
-	$(SIGNOFF) run signoff/tourmalet_lsu.toml -j $(THREADS) --record
-	$(MAKE) --no-print-directory signoff-scripts handoff-sdc
+	scripts/run_jobs.py --jobs 4 --logs $(SIGNOFF_LOGS)/top_signoff \
+	  signoff="$(SIGNOFF) run signoff/tourmalet_lsu.toml -j $(THREADS) --record" \
+	  $(TOP_NETLIST_CHECKS)
+	scripts/run_jobs.py --jobs 4 --logs $(SIGNOFF_LOGS)/top_checks \
+	  $(TOP_RESULT_CHECKS) \
+	  shipped_sdc="$(MAKE) --no-print-directory handoff-sdc"
+	scripts/probe_checks.py
 
+# Every project check on results already signed off, four at a time
 signoff-scripts:
 	scripts/run_jobs.py --jobs 4 --logs $(SIGNOFF_LOGS)/top_checks \
-	  scan_shift="scripts/scan_shift.py tourmalet_lsu $(TOP_FINAL)/6_final.v --tile $(TILE_FINAL)/6_final.v --threads 4" \
-	  flat_timing="sta -no_splash -exit scripts/flat_timing.tcl" \
-	  reset_rtl="scripts/reset_four_state.py lsu_tile && scripts/reset_four_state.py tourmalet_lsu" \
-	  reset_netlist="scripts/reset_four_state.py tourmalet_lsu --netlist $(TOP_FINAL)/6_final.v --tile $(TILE_FINAL)/6_final.v" \
-	  floorplan="openroad -python -exit scripts/check_floorplan.py tourmalet_lsu $(BUILD)/signoff/tourmalet_lsu/layout/final.odb flow/tourmalet_lsu/config.mk" \
-	  slvt="python3 scripts/slvt_share.py" \
-	  ir_hierarchy="python3 scripts/ir_hierarchy.py" \
-	  ir_maps="python3 scripts/ir_maps.py $(BUILD)/signoff/lsu_tile --out $(BUILD)/ir_maps && python3 scripts/ir_maps.py $(BUILD)/signoff/tourmalet_lsu --out $(BUILD)/ir_maps"
+	  $(TOP_NETLIST_CHECKS) \
+	  $(TOP_RESULT_CHECKS)
 	scripts/probe_checks.py
 
 clean:

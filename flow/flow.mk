@@ -3,6 +3,11 @@
 LSU_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 8
+# Detailed routing runs alone on the machine at both levels (the tile's sign-off, beside
+# the top's build, ends before the top reaches it), so it takes 14 of the 15 cores. The
+# runs are recorded at this count, and another count may route differently, so it is
+# pinned here like THREADS.
+ROUTE_THREADS ?= 14
 OPENROAD ?= openroad
 
 # The platform overwrites DONT_USE_CELLS, so the full list goes on make's command line.
@@ -10,12 +15,15 @@ OPENROAD ?= openroad
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)'
+ROUTE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(ROUTE_THREADS) DONT_USE_CELLS='$(DONT_USE)'
 RESULTS = orfs/results/asap7/$(1)/base
 
 TILE = $(LSU_ROOT)/build/lsu_tile
 TOP = $(LSU_ROOT)/build/tourmalet_lsu
 TILE_ORFS = $(ORFS) DESIGN_CONFIG=$(LSU_ROOT)/flow/lsu_tile/config.mk WORK_HOME=$(TILE)/orfs
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(LSU_ROOT)/flow/tourmalet_lsu/config.mk WORK_HOME=$(TOP)/orfs
+TILE_ROUTE_ORFS = $(ROUTE_ORFS) DESIGN_CONFIG=$(LSU_ROOT)/flow/lsu_tile/config.mk WORK_HOME=$(TILE)/orfs
+TOP_ROUTE_ORFS = $(ROUTE_ORFS) DESIGN_CONFIG=$(LSU_ROOT)/flow/tourmalet_lsu/config.mk WORK_HOME=$(TOP)/orfs
 
 COMMON_RTL = $(LSU_ROOT)/rtl/lsu_pkg.sv $(wildcard $(LSU_ROOT)/rtl/common/*.sv)
 TILE_RTL = $(COMMON_RTL) $(wildcard $(LSU_ROOT)/rtl/tile/*.sv)
@@ -101,7 +109,7 @@ $(TILE)/placed.odb: $(TILE)/floorplan.odb $(TILE)/place.stamp
 # The last setup misses are closed by a threshold-voltage ECO on the routed tile.
 $(TILE)/routed.odb: $(TILE)/placed.odb $(TILE)/route.stamp
 	$(TILE_ORFS) do-cts
-	$(TILE_ORFS) do-route
+	$(TILE_ROUTE_ORFS) do-route
 	$(TILE_ORFS) do-finish
 	$(TILE_ORFS) RUN_SCRIPT=$(LSU_ROOT)/flow/vt_eco.tcl run
 	$(TILE_ORFS) do-gds
@@ -159,7 +167,7 @@ $(TOP)/placed.odb: $(TOP)/floorplan.odb $(TOP)/place.stamp
 # route stamp follows.
 $(TOP)/routed.odb: $(TOP)/placed.odb $(TOP)/route.stamp
 	$(TOP_ORFS) do-cts
-	$(TOP_ORFS) do-route
+	$(TOP_ROUTE_ORFS) do-route
 	$(TOP_ORFS) do-finish
 	$(TOP_ORFS) RUN_SCRIPT=$(LSU_ROOT)/flow/vt_eco.tcl run
 	$(TOP_ORFS) do-gds
