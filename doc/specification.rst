@@ -365,14 +365,17 @@ clock pins, fed from the tree net whose arrival is nearest that target, because 
 two 25 fF clock pins would slow a leaf of the tree. The project's flat timing and skew
 scripts measure the offset.
 
-The trunk's nets are routed on a rule of their own: twice the default width on M4 to
-M7 and twice the spacing on M2 to M7. Its levels run 84 and 168 um on M5 through the
-top-logic column, beside the crossbars' wires. At the default rule the extracted delay
-of a level came out 12 to 17 ps longer in the branches through the die's middle than
-the global route's estimate, and 5 ps or less at the ends, which put tiles 2 and 3
-about 30 ps after tiles 0 and 7 (run P25). Twice the width halves the wire's
-resistance, and twice the spacing keeps signal wires off the neighbouring tracks, which
-carried the difference in coupling. Each tap drives only its tile's clock pin and one
+The trunk's nets are routed on a rule of their own: the default width and twice the
+spacing on M2 to M7. Its levels run 84 and 168 um on M5 through the top-logic column,
+beside the crossbars' wires. At the default rule the extracted delay of a level came
+out 12 to 17 ps longer in the branches through the die's middle than the global
+route's estimate, and 5 ps or less at the ends, which put tiles 2 and 3 about 30 ps
+after tiles 0 and 7 (run P25). Twice the spacing keeps signal wires off the
+neighbouring tracks, which carried the difference in coupling. The width stays at the
+default because M4 to M7 allow only the widths of their width tables (M4 and M5: 0.024,
+0.12 um and up; M6 and M7: 0.032, 0.16 um and up); run P28's rule of twice the width
+(0.048 and 0.064 um) was not among them, and it left Rect Only markers where an M5 wire
+of that width ended on a via. Each tap drives only its tile's clock pin and one
 BUFx4f beside the trunk, which feeds the band buffer wherever the tree step placed it,
 so that the eight taps carry the same load.
 

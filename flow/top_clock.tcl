@@ -114,11 +114,16 @@ set tap_nets $level_nets
 # trunk's levels ran on M5 at the same length in every branch, 84 or 168 um, yet
 # the extracted delay of a level grew by 12 to 17 ps on the branches through the
 # die's middle, where the crossbar wires fill the M5 tracks beside the trunk, and by
-# 5 ps or less at the ends. Twice the width halves the wires' resistance, and twice
-# the spacing keeps the crossbar wires off the neighbouring tracks, so that the
-# coupling no longer depends on the branch. The tracks this costs are few: 15 nets.
+# 5 ps or less at the ends. Twice the spacing keeps the crossbar wires off the
+# neighbouring tracks, so that the coupling no longer depends on the branch. The
+# tracks this costs are few: 18 nets.
+# The rule keeps the layers' default width. Run P28 routed the trunk at twice the
+# width on M4 to M7, and those widths (0.048 and 0.064 um) are not in the layers'
+# LEF58_WIDTHTABLE (M4 and M5: 0.024, 0.12, ...; M6 and M7: 0.032, 0.16, ...); where a
+# 0.048 um M5 wire ended on a via, the via's 0.024 um wide M5 cut cover stood 3 nm past
+# the wire's end, and the router left 9 Rect Only markers on clk_trunk_entry_net.
 set trunk_rule clk_trunk_rule
-create_ndr -name $trunk_rule -width {M4:M7 *2} -spacing {M2:M7 *2}
+create_ndr -name $trunk_rule -spacing {M2:M7 *2}
 set trunk_nets 0
 foreach net [$block getNets] {
   if {[string match clk_trunk_* [$net getName]]} {
