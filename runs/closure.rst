@@ -486,3 +486,247 @@ threshold and setup ECOs, the GDS, views and the top's sign-off) stopped with th
 session (the router's log ends at 04:36, in the pass for the balance). It was resumed in the next session, at 04:59,
 from its global route (``5_1_grt.odb``) with the same commands as ``flow/flow.mk``'s
 routed-database recipe after the tree and global route.
+
+P28 resumed: routing, ECOs and views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The resumed route step (``/var/cache`` log of the session; ORFS ``5_2_route.log``) ran
+from 04:59 to 08:18, 3 h 18 min 22 s at 8 threads with a peak of 32.7 GB. Its first pass
+ended with the same 3 markers and the post-route balance planned the same 164 buffers
+for the same 151 groups as in the first attempt, so the step repeats. Its three parts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - time (about)
+     - what it did
+   * - first pass
+     - 1 h 25 min
+     - every net; 3 markers left on M5, cleared by the later passes
+   * - pass for the clock balance
+     - 1 h 0 min
+     - 164 delay buffers, 203 nets routed again; its first iteration met 1,538
+       markers against the existing wires
+   * - pass for the repair
+     - 52 min
+     - before it, on the extraction with the ECO's margins: setup -38.0 ps, hold
+       -8.1 ps, 2 pins over the slew limit by 0.05 ps; the repair added 3 slew buffers,
+       resized 80 cells and cloned one (setup +0.1 ps) and added 19 hold buffers (hold
+       +5.1 ps with its margin); 97 cells, 296 nets routed again
+
+The final report took 5 min 8 s. The threshold ECO swapped 569 cells to SLVT in five
+rounds (setup +25.2 ps, hold +2.1 ps in its session), and the setup ECO stage 55 more
+(setup +30.4 ps, hold +2.1 ps, no swap undone for hold).
+
+The two passes after the first cost 1 h 52 min, more than the whole router pass they
+were meant to save (R2's route step, with one balance pass, took 2 h 24 min). Each
+iteration of an incremental pass here took 15 to 20 minutes whatever the number of nets
+changed. Moving the balance ahead of routing saved nothing for the reason above; what
+would save time is one pass for the balance and the repair together, which needs the
+repair to see the new clock nets' parasitics before they are routed. Not tried.
+
+Clock targets after routing, read with ``runs/analysis/clock_targets.tcl`` on the
+routed database and its final extraction (the setup ECO stage after it swaps data
+cells only), late arrivals with the 5% derate as sign-off reads them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (target)
+     - P26
+     - P28
+   * - tile clock pins at SS (within 10 ps)
+     - 307.6 to 338.2 ps, 30.6 apart
+     - 261.1 to 265.8 ps, 4.6 apart
+   * - tile clock pins at FF (within 10 ps)
+     - 212.4 to 236.6 ps, 24.2 apart
+     - 177.6 to 180.1 ps, 2.5 apart
+   * - register files ahead of their bank registers' mean, SS (40 to 60 ps)
+     - -6.8 to 64.8 ps
+     - 43.7 to 53.9 ps
+   * - register files ahead of their bank registers' mean, FF (40 to 60 ps)
+     - 5.8 to 73.4 ps
+     - 36.9 to 56.1 ps: ``g_bank[1]``'s first at 36.9 and ``g_bank[5]``'s first at
+       38.7 ps are under 40
+
+P26's figures were read with the same script on P26's final database with T7's views.
+The balance aims every register file at 50 ps ahead at SS, where all sixteen land
+within 6.3 ps of it. At FF two fall short of 40 ps; the balance reads SS only, and why
+those two lose more of their lead at FF than the others was not read.
+
+The top's views now time the tiles at the tree's arrival (see
+``flow/write_views.tcl``): the SS view's clock pin reads ``min_clock_tree_path``
+434.6 ps and ``max_clock_tree_path`` 582.7 ps (rise), and its obstructions cover the
+outline.
+
+P28's sign-off: SIGNOFF FAIL on the trunk's widths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make top-signoff`` (08:25) wrote the views, counted the GDS's references (8 tiles,
+16 register files; the probe with a tile removed failed as it must) and ran
+``signoff run signoff/tourmalet_lsu.toml -j 8 --record`` beside the netlist checks:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 1441 s
+           fail rules/Rect_Only/M5: 3 in .../routing/violations.txt: clk_trunk_entry_net at
+           178.614 328.260 um, clk_trunk_entry_net at 178.620 328.259 um, ...
+   FAIL  drc          3 of 5 items passed, 2483 s
+           fail rule/M4.W.3: 24 of 'M4 vertical width may not be an even integer multiple of
+           its minimum width' at (131.84, 308.17) in tourmalet_lsu, ... and 21 more
+           fail rule/M5.W.3: 4 of 'M5 horizontal width may not be an even integer multiple
+           of its minimum width' at (130.91, 392.20) in tourmalet_lsu, ... and 1 more
+   SIGNOFF FAIL tourmalet_lsu (not signed off): 28 passed; failed: routing, drc; not
+   applicable: antenna, rebuilt, faults, record
+
+Both failures are the trunk's rule. Its width of twice the default (0.048 um on M4 and
+M5, 0.064 um on M6 and M7) is not among the widths that these layers allow (their
+``LEF58_WIDTHTABLE``: 0.024, 0.12 um and up on M4 and M5; 0.032, 0.16 um and up on M6
+and M7), and the deck's width rules flag it wherever it ran over the trunk (it ran on
+259 of 1,292 windows). Where such an M5 wire ends on a via, VIA56's M5 cover (0.024 um
+wide, 0.027 um past the cut's centre) stands 3 nm past the wire's end (0.024 um past),
+so the merged shape is not a rectangle; the router ended with 9 such Rect Only markers on
+``clk_trunk_entry_net`` (``5_route_drc.rpt``) and the sign-off routing check met 3.
+The router's passes do not treat them as errors that stop the flow, and the flow's
+records up to here called the first pass's 3 markers "left for the later passes".
+
+The fix (commit 482892f, not yet run): the rule keeps the default width and doubles the
+spacing only, which carried the coupling difference of P25. The trunk then has the
+default width's resistance, so the balance on the global route has more to do; no run
+has measured it.
+
+Every other sign-off check passed, and the project's checks ran on P28 by hand after it
+(``run_jobs.py`` with the result checks, the sign-off step having stopped
+``make top-signoff``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - P26 (signed off)
+     - P28 (SIGNOFF FAIL)
+   * - setup at SS (sign-off)
+     - +30.2 ps
+     - +30.4 ps
+   * - hold (sign-off)
+     - +5.0 ps at FF
+     - +0.015 ps at FF (``cmt_valid_q[4]``, behind a control input), +12.1 ps at SS,
+       +10.8 ps at TT
+   * - power, power-virus run
+     - 231.2 mW
+     - 232.7 mW
+   * - IR drop at 1.25 x power, whole block (``ir_hierarchy.py``)
+     - VDD 2.077%, VSS 1.713%
+     - VDD 1.489%, VSS 1.286%
+   * - SLVT share (``slvt_share.py``, tile and top)
+     - 2.83%, 2.68%
+     - 4.02%, 2.79%
+   * - floorplan check
+     - 18 of 18
+     - 18 of 18
+   * - scan shift, four-state reset (netlist and RTL)
+     - pass
+     - pass (40 chains, 58,523 flops; 1,563 s)
+
+The hold margin at FF fell from P26's +5.0 ps to +0.015 ps on a path from a control
+input, which the route ECO's 10 ps input hold margin was to keep; where the margin was
+lost (the threshold ECO read +2.1 ps at its corners) was not read.
+
+Hot spots at the top, worst drop per region and rail from sign-off's
+``ir/RAIL.voltage.csv`` (mV; regions from the floorplan: the west strip, over the tiles
+up to their east edge at 126.144 um, the top-logic column up to the register files'
+west edge at 172.152 um, and the register-file column):
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - VDD P26
+     - VDD P28
+     - VSS P26
+     - VSS P28
+   * - west strip
+     - 2.29
+     - 2.28
+     - 2.60
+     - 2.11
+   * - over the tiles (the top's grid at the tiles' pins)
+     - 5.77
+     - 5.23
+     - 3.14
+     - 2.75
+   * - top-logic column
+     - 9.21
+     - 5.12
+     - 7.28
+     - 3.80
+   * - register-file column
+     - 8.66
+     - 5.84
+     - 6.16
+     - 5.20
+
+The column's straps at half pitch and the wider M8/M9 brought the column from 9.21 to
+5.12 mV on VDD and 7.28 to 3.80 mV on VSS; the die's worst is now a register file's pin
+(``g_bank[4]``'s first, 5.84 mV VDD). The maps of both runs at one 9.5 mV scale are in
+``doc/figures/ir/scaled/`` (``tourmalet_lsu_VDD_P26.png``, ``tourmalet_lsu_VDD_P28.png``
+and the VSS pair), drawn with ``scripts/ir_maps.py --scale-mv 9.5`` from the two
+sign-off folders. P28 is not signed off, so these are the rebuild's figures before the
+trunk rule's fix, which changes no strap.
+
+Run time of ``make signoff``
+----------------------------
+
+R2 (``make signoff`` from a clean clone at 8 threads, flow of T7 and P26) took 6 h 6 min.
+The stage times of this rebuild, read from the ORFS logs of T9 and P28 (8 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - R2 (T7, P26's flow)
+     - T9 / P28
+   * - tile, synthesis to placement
+     - 7 min
+     - 7 min
+   * - tile clock tree and global route
+     - 9 min 33 s
+     - 7 min 52 s
+   * - tile route step
+     - 58 min 26 s
+     - 1 h 18 min 47 s (M5 at half pitch in the pin-edge bands)
+   * - top, synthesis to placement
+     - 11 min
+     - 9 min
+   * - top clock tree step
+     - 26 min 46 s
+     - 36 min 4 s (34 min of it the post-tree script)
+   * - top global route step
+     - 13 min 5 s
+     - 11 min 39 s
+   * - top route step
+     - 2 h 24 min 28 s (first pass, one pass for the balance and the repair together)
+     - 3 h 18 min 22 s (first pass 1 h 25 min, then one pass for the balance and one
+       for the repair)
+   * - top sign-off run
+     - 33 min
+     - read below once P28's run ends
+   * - project checks after it
+     - one after another; the top's scan-shift simulation alone 23 min
+     - four at a time
+
+So this rebuild's flow is slower than R2's, not faster: from these stage times a release
+run of it at 8 threads would take about 7 hours (an estimate; no release run of it was
+made). The changes committed for the next release run, none of which
+a run has measured yet:
+
+- detailed routing at 14 threads at both levels (``ROUTE_THREADS``), since it runs alone
+  on the 15-core machine (the top's route step peaked at 32.7 GB at 8 threads, of 47 GB);
+- the tile's sign-off and its checks beside the top's build, and the top's netlist
+  checks (scan shift, four-state reset) beside the top's sign-off run;
+- the checks that read the top's results four at a time, with the shipped SDC's check
+  among them.
+
+What would bring it under 5 hours is one router pass after the first instead of two at
+the top (above), which has not been built. The 5-hour target of the run time stays open.

@@ -428,6 +428,18 @@ that decided something.
      - not run
      - not read
      - ``closure.rst``
+   * - P28
+     - 040d4ba (T9's views); views by 195f8c5's ``write_views.tcl``
+     - tourmalet_lsu
+     - sign-off: SIGNOFF FAIL, 28 passed, routing (Rect Only on M5) and drc (M4/M5 width
+       rules) failed on the trunk rule's double width; resumed once from its global route
+     - +30.4 sign-off (SS)
+     - 0
+     - +0.015 sign-off (FF)
+     - 0
+     - 9 Rect Only markers left by the router; drc fails
+     - 7,457.7 (top cells only)
+     - ``closure.rst``
    * - R1
      - edd46e1
      - both

@@ -20,21 +20,25 @@ script passes on them, and one `make signoff` from a clean clone rebuilt T7 and 
 for byte and passed (run R2). The table gives their figures; see `runs/runs.rst` for the
 commits of their flows. How the design got here is in `runs/history.rst`.
 
-In progress, a rebuild for margin (`runs/closure.rst`): the tile rebuilt with its hot-spot
-straps, clock-cell padding, the threshold ECO reading parasitics first and a slew ECO
-stage, run T9 (flow of commit 9981abc), gives `SIGNOFF PASS` alone, 28 checks with the
-locked limits compared: setup +0.4 ps at SS, hold +5.5 ps at FF, 10.83 mW, IR 2.50 mV
-VDD and 2.00 mV VSS. The top rebuilt on T9's views with the trunk's routing rule, the
-clock balanced on the global route and the column and M8/M9 straps (run P28, flow of
-commit 040d4ba) reached its global route with the eight tile clock pins 4.5 ps apart on
-the global route's parasitics (P24: 11.1 ps), every register file 39 to 65 ps ahead of
-its bank registers before the balance there, and no overflow. Its detailed routing's
-first pass ended at 04:36 with the tiles' registers still 4.6 ps apart (P25: 31 ps),
-but 151 groups of the top's own registers came out 12 to 40 ps early against the
-global route's estimate, so the balance after routing added 164 buffers and a router
-pass; the rest of the run was going on when this README was written. Until P28 is
-signed off with T9, T7 and P26 remain the signed-off pair, and `make signoff` at this
-commit builds T9 and P28, not T7 and P26.
+Open, the rebuild for margin (`runs/closure.rst`):
+
+- Tile T9 (flow of 9981abc) gives `SIGNOFF PASS` alone, 28 checks with the locked limits
+  compared: setup +0.4 ps at SS, hold +5.5 ps at FF, 10.83 mW, IR 2.50 mV VDD, 2.00 mV VSS.
+- Top P28 on T9 (flow of 040d4ba) gives `SIGNOFF FAIL`: 28 checks pass, routing and drc
+  fail on the trunk's routing rule, whose double width (0.048 um on M4/M5, 0.064 um on
+  M6/M7) is not an allowed width of those layers; the router left 9 Rect Only markers
+  where such an M5 wire ends on a via. Commit 482892f keeps the default width with the
+  double spacing; no run has used it yet.
+- On P28 the clock targets are met at SS and nearly at FF: tile clock pins 4.6 ps apart at
+  SS and 2.5 ps at FF (P26: 30.6 and 24.2), register files 43.7 to 53.9 ps ahead of their
+  bank registers at SS and 36.9 to 56.1 ps at FF (two under 40). The top-logic column's
+  hot spot fell from 9.21 to 5.12 mV VDD and 7.28 to 3.80 mV VSS; the whole block at 1.25
+  times power reads VDD 1.489% and VSS 1.286% (P26: 2.077% and 1.713%). Hold at FF fell to
+  +0.015 ps (P26: +5.0 ps).
+- Views: `flow/write_views.tcl` (195f8c5) now times the tiles at the tree's arrival in the
+  top's Liberty; P26's top views, as written, are about 540 ps off on every arc through a
+  tile at SS and carry a minimum clock tree path above the maximum (see
+  `doc/integration.rst`).
 
 ## Targets and results
 
@@ -71,23 +75,25 @@ commit builds T9 and P28, not T7 and P26.
 | top cells | 78,000 locked (twice the recount at first synthesis) | 39,095 at synthesis | P22 sign-off (3ac53e5) | met |
 | die area | tile at most 9,150 um2, top at most 123,000 um2 | tile 9,147.4 um2, top 122,866 um2 | T7 and P26 sign-off | met |
 
-Per-rail IR maps: before the hot-spot work (tile T6, top P19) in `doc/figures/ir/`, and of the
-signed-off runs (tile T7, top P26) in `doc/figures/ir/final/`.
+Per-rail IR maps: before the hot-spot work (tile T6, top P19) in `doc/figures/ir/`, of the
+signed-off runs (tile T7, top P26) in `doc/figures/ir/final/`, and before and after the
+targeted hot-spot work on one colour scale (tile T7 and T9 at 2.6 mV, top P26 and P28 at
+9.5 mV) in `doc/figures/ir/scaled/`.
 
 ## Open items
 
-- The top of the rebuild (P28) is not yet signed off, so the clock targets of the rebuild
-  (tile clock pins within 10 ps, spread at most 90 ps, register files 40 to 60 ps ahead)
-  and the top's hot-spot figures are not yet measured after routing.
-- T9's setup margin (+0.4 ps) is smaller than T7's (+3.4 ps): the squash inputs into the
-  store-buffer entries' clock gates, which the padding moved. T9's worst VDD drop moved to
-  an upper tree buffer mid-tile (2.50 mV against T7's 2.42 mV), where no strap was added.
-- `make signoff` took 6 h 6 min at 8 threads in one invocation (R2, `runs/release_run.rst`);
-  the rebuild's flow runs the tile's sign-off beside the top's build and the checks four
-  at a time, and balances the clock before detailed routing, but no release run has
-  measured it yet.
-- On P26: the clock spread across the hierarchy has 2.7 ps of margin; which clock
-  reference the top's port budgets should use in flat timing is not settled.
+- The rebuild is not signed off at the top (above). The next rebuild of the top runs with
+  the trunk rule of default width; it is also the first run of detailed routing at 14
+  threads.
+- T9's setup margin (+0.4 ps) is smaller than T7's (+3.4 ps), and P28's hold at FF
+  (+0.015 ps) smaller than P26's (+5.0 ps); their causes are in `runs/closure.rst` or not
+  yet read there.
+- Run time: the rebuild's top route step took 3 h 18 min (two router passes after the
+  first, for the clock balance and the repair), so `make signoff` of this flow is
+  estimated at about 7 hours at 8 threads, not the 5 hours aimed for; no release run of
+  it was made.
+- The global route's estimate of the top's own clock nets is 24 ps slow (median) against
+  extraction; the balance of those leaves stays after detailed routing.
 - The timing views carry no on-chip-variation derate (see `doc/integration.rst`). The
   reset check's random inputs ignore the interface's rules, and the flat-timing probe runs
   the tile alone. Two top and four tile mutants survive, answered by reading the RTL
