@@ -628,6 +628,25 @@ Every other sign-off check passed, and the project's checks ran on P28 by hand a
    * - scan shift, four-state reset (netlist and RTL)
      - pass
      - pass (40 chains, 58,523 flops; 1,563 s)
+   * - flat timing across the hierarchy (``flat_timing.tcl``)
+     - setup +16.9 ps (SS), hold +3.1 ps (FF); pass
+     - setup +17.9 ps (SS, ``sq_iter_q[0]``), hold +5.2 ps (FF); FAIL on the spread
+   * - clock spread across the hierarchy, register files at arrival plus the planned
+       50 ps lead (limit 100 ps, target 90 ps)
+     - 97.3 ps at SS, 91.3 ps at FF
+     - 122.6 ps at SS, 107.5 ps at FF: late arrivals at SS from 502.5 ps
+       (``u_drain_switch.g_queue[0].u_queue.input_word_q[47]``) to 625.1 ps
+       (``u_drain_switch.u_arbiter.above_pointer[0][25]``, behind a clock gate)
+
+The spread grew although the tiles now agree: the trunk's double width made it faster,
+so the tiles' registers sit at about 545 ps at SS (P26: up to 653 ps), and both ends of
+the spread are now the top's own registers. The balance only delays groups that are
+early against the earliest tile and never makes a group earlier, so a clock-gated group
+of the drain arbiter 80 ps after the tiles stays where the tree put it; and a drain
+queue's input-word group ended 40 ps before the tiles although the balance after
+routing aims such groups at the tiles. Why that group stayed early, and what puts the
+arbiter's gated group so late, was not read. The trunk rule's fix slows the trunk
+again, which moves the tiles' registers, and the balance's target with them.
 
 The hold margin at FF fell from P26's +5.0 ps to +0.015 ps on a path from a control
 input, which the route ECO's 10 ps input hold margin was to keep; where the margin was

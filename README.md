@@ -34,7 +34,9 @@ Open, the rebuild for margin (`runs/closure.rst`):
   bank registers at SS and 36.9 to 56.1 ps at FF (two under 40). The top-logic column's
   hot spot fell from 9.21 to 5.12 mV VDD and 7.28 to 3.80 mV VSS; the whole block at 1.25
   times power reads VDD 1.489% and VSS 1.286% (P26: 2.077% and 1.713%). Hold at FF fell to
-  +0.015 ps (P26: +5.0 ps).
+  +0.015 ps (P26: +5.0 ps). The clock spread across the hierarchy grew to 122.6 ps at SS
+  and 107.5 ps at FF (limit 100, P26: 97.3 and 91.3), both ends now the top's own
+  registers, so `scripts/flat_timing.tcl` fails on P28.
 - Views: `flow/write_views.tcl` (195f8c5) now times the tiles at the tree's arrival in the
   top's Liberty; P26's top views, as written, are about 540 ps off on every arc through a
   tile at SS and carry a minimum clock tree path above the maximum (see
