@@ -644,8 +644,13 @@ the spread are now the top's own registers. The balance only delays groups that 
 early against the earliest tile and never makes a group earlier, so a clock-gated group
 of the drain arbiter 80 ps after the tiles stays where the tree put it; and a drain
 queue's input-word group ended 40 ps before the tiles although the balance after
-routing aims such groups at the tiles. Why that group stayed early, and what puts the
-arbiter's gated group so late, was not read. The trunk rule's fix slows the trunk
+routing aims such groups at the tiles. Read by leaf driver on P28's routed
+database and final extraction at SS (top registers only, late arrivals, mean per
+driver): band 2's leaves sit at 507 to 538 ps (median 524) and band 6's at 519 to 534,
+below the tiles' 542 ps although the balance after routing aimed groups more than 12 ps
+early at 542; band 3's leaves reach 629 ps and band 4's 599 ps. None of the 164 balance
+buffers was swapped by the threshold ECOs (all still BUFx4f LVT). Why band 2 ended early
+after the balance, and why band 3's leaves are so late, was not read. The trunk rule's fix slows the trunk
 again, which moves the tiles' registers, and the balance's target with them.
 
 The hold margin at FF fell from P26's +5.0 ps to +0.015 ps on a path from a control
