@@ -636,15 +636,15 @@ Every other sign-off check passed, and the project's checks ran on P28 by hand a
      - 97.3 ps at SS, 91.3 ps at FF
      - 122.6 ps at SS, 107.5 ps at FF: late arrivals at SS from 502.5 ps
        (``u_drain_switch.g_queue[0].u_queue.input_word_q[47]``) to 625.1 ps
-       (``u_drain_switch.u_arbiter.above_pointer[0][25]``, behind a clock gate)
+       (``u_drain_switch.u_arbiter.above_pointer[0][25]``, on a leaf of band 3)
 
 The spread grew although the tiles now agree: the trunk's double width made it faster,
 so the tiles' registers sit at about 545 ps at SS (P26: up to 653 ps), and both ends of
 the spread are now the top's own registers. The balance only delays groups that are
-early against the earliest tile and never makes a group earlier, so a clock-gated group
-of the drain arbiter 80 ps after the tiles stays where the tree put it; and a drain
-queue's input-word group ended 40 ps before the tiles although the balance after
-routing aims such groups at the tiles. Read by leaf driver on P28's routed
+early against the earliest tile and never makes a group earlier, so a leaf group of the
+drain arbiter 80 ps after the tiles stays where the tree put it; and a drain queue's
+input-word group ended 40 ps before the tiles although the balance after routing aims
+such groups at the tiles. Read by leaf driver on P28's routed
 database and final extraction at SS (top registers only, late arrivals, mean per
 driver): band 2's leaves sit at 507 to 538 ps (median 524) and band 6's at 519 to 534,
 below the tiles' 542 ps although the balance after routing aimed groups more than 12 ps
