@@ -65,6 +65,30 @@ seen to fail with a shipped file whose reference pin was removed. No TT file is
 written. The top's Liberty and LEF views were written from P26 and compared byte
 for byte with those of release run R2, but no check has read them against the layout.
 
+P26's top views, as written by the flow of that run, have three defects, found
+on them afterwards and fixed in ``flow/write_views.tcl`` for every later run:
+
+- Every arc through a tile is about 540 ps off at SS (about 460 ps at FF): the
+  view session read the top's constraints as if no clock tree were built, so
+  each tile's clock pin was clocked at minus the tile's insertion delay as an
+  ideal clock instead of at the tree's arrival. For example, hold at
+  ``col_ld_valid[0]`` reads -229.3 ps in P26's SS view and +313.1 ps when
+  written with the tree's arrival. Arcs from the top's own registers and the
+  ``.latency`` files are not affected. Do not time the chip from P26's top
+  Liberty; the tile's views are correct.
+- The SS view's ``min_clock_tree_path`` (481.6 ps) is above its
+  ``max_clock_tree_path`` (305.0 ps): the timing model picks the latest sink
+  with the tile's own tree counted but writes only the arrival at the tile's
+  clock pin. With the tiles' trees counted the SS pair is 481.6 and 601.2 ps
+  (rise).
+- The LEF's obstructions stop 2.137 um short of the north edge (at y =
+  670.433 um), the top of the highest shape; nothing of the block lies in that
+  strip. The flow now draws them over the whole outline.
+
+Run P28 (not signed off) was the first written with the fixed script: its SS
+view reads ``min_clock_tree_path`` 434.6 ps and ``max_clock_tree_path``
+582.7 ps (rise).
+
 
 Outline and placement
 =====================
@@ -212,8 +236,9 @@ these two spreads are estimates.
 The Liberty views also carry the ``clk`` pin's ``min_clock_tree_path`` and
 ``max_clock_tree_path``. In the FF view they read 316.5 and 427.8 ps (rise)
 and in the TT view 380.7 and 490.4 ps, but in the SS view the minimum
-(481.6 ps) is larger than the maximum (305.0 ps). That pair has not been
-explained, so take the SS insertion from the table above.
+(481.6 ps) is larger than the maximum (305.0 ps), one of the defects of P26's
+top views listed above; with the tiles' own trees counted the SS pair is 481.6
+and 601.2 ps. Take the SS insertion from the table above.
 
 
 Resets
