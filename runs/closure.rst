@@ -503,7 +503,8 @@ for the same 151 groups as in the first attempt, so the step repeats. Its three 
      - what it did
    * - first pass
      - 1 h 25 min
-     - every net; 3 markers left on M5, cleared by the later passes
+     - every net; 3 markers left on M5 (Rect Only on the trunk's entry net), which
+       the later passes did not clear: the step ended with 9 (below)
    * - pass for the clock balance
      - 1 h 0 min
      - 164 delay buffers, 203 nets routed again; its first iteration met 1,538
