@@ -650,8 +650,14 @@ database and final extraction at SS (top registers only, late arrivals, mean per
 driver): band 2's leaves sit at 507 to 538 ps (median 524) and band 6's at 519 to 534,
 below the tiles' 542 ps although the balance after routing aimed groups more than 12 ps
 early at 542; band 3's leaves reach 629 ps and band 4's 599 ps. None of the 164 balance
-buffers was swapped by the threshold ECOs (all still BUFx4f LVT). Why band 2 ended early
-after the balance, and why band 3's leaves are so late, was not read. The trunk rule's fix slows the trunk
+buffers was swapped by the threshold ECOs (all still BUFx4f LVT). The balance's own lines
+in the route log show part of it for band 2: it found its leaves 26.0 to 37.9 ps early
+and gave each one buffer that it estimated at 25.3 to 27.6 ps, so it planned to leave
+them up to 12.6 ps early (it rounds the count down, so that no group ends late); after
+the reroute, ``clkbuf_leaf_18_clk_band_2_net_regs``, planned at 37.9 ps early less
+26.2 ps, sits 35 ps early. The buffer, inserted at the leaf driver's input, gave far less
+than its estimate there; that was not read further. Why band 3's leaves are so late was
+not read. The trunk rule's fix slows the trunk
 again, which moves the tiles' registers, and the balance's target with them.
 
 The hold margin at FF fell from P26's +5.0 ps to +0.015 ps on a path from a control
