@@ -655,9 +655,23 @@ in the route log show part of it for band 2: it found its leaves 26.0 to 37.9 ps
 and gave each one buffer that it estimated at 25.3 to 27.6 ps, so it planned to leave
 them up to 12.6 ps early (it rounds the count down, so that no group ends late); after
 the reroute, ``clkbuf_leaf_18_clk_band_2_net_regs``, planned at 37.9 ps early less
-26.2 ps, sits 35 ps early. The buffer, inserted at the leaf driver's input, gave far less
-than its estimate there; that was not read further. Why band 3's leaves are so late was
-not read. The trunk rule's fix slows the trunk
+26.2 ps, sits 35 ps early. Walked stage by stage at SS, before the balance (the pre-ECO database and its
+extraction) and after it (``6_final.odb`` and its extraction; ``clock_walk.tcl``
+pointed at each), ``input_word_q[47]`` behind ``clkbuf_leaf_18_clk_band_2_net_regs``
+moved from 503.0 to 506.5 ps only. The new buffer ``clk_eco_90`` gave 28.9 ps, about
+its estimate, but the leaf driver's own delay fell from 42.5 to 28.2 ps (its input now
+has the buffer's sharp slew in place of the slow slew of a 14-pin net), the wire to it
+from 18.9 to 12.2 ps, and the level above (``clkbuf_1_1_0_clk_band_2_net_regs``) from
+440.9 to 436.3 ps, with the leaf drivers' BUFx24 inputs replaced by BUFx4f inputs on its
+net. The balance's plan, made from the arrivals before any edit and with a buffer's
+delay alone, counts none of this.
+
+Band 3's latest leaf is late for another reason: between
+``clkbuf_2_3__f_clk_band_3_net_regs`` and ``clkbuf_leaf_3_clk_band_3_net_regs`` sits
+``wire24975``, a BUFx16f SLVT repeater that the design repair inserted into the clock
+net, and the net after it (``net24967``, 9 leaf-driver inputs) takes 74.6 ps of wire
+delay (490.9 to 565.5 ps); the leaf's registers are clocked at 629 ps. Which repair step
+inserted it was not read (the logs name no such instance). The trunk rule's fix slows the trunk
 again, which moves the tiles' registers, and the balance's target with them.
 
 The hold margin at FF fell from P26's +5.0 ps to +0.015 ps on a path from a control
