@@ -668,10 +668,13 @@ delay alone, counts none of this.
 
 Band 3's latest leaf is late for another reason: between
 ``clkbuf_2_3__f_clk_band_3_net_regs`` and ``clkbuf_leaf_3_clk_band_3_net_regs`` sits
-``wire24975``, a BUFx16f SLVT repeater that the design repair inserted into the clock
-net, and the net after it (``net24967``, 9 leaf-driver inputs) takes 74.6 ps of wire
-delay (490.9 to 565.5 ps); the leaf's registers are clocked at 629 ps. Which repair step
-inserted it was not read (the logs name no such instance). The trunk rule's fix slows the trunk
+``wire24975``, a BUFx16f SLVT repeater, and the net after it (``net24967``, 9
+leaf-driver inputs) takes 74.6 ps of wire delay (490.9 to 565.5 ps); the leaf's
+registers are clocked at 629 ps. The repeater is in the tree step's database
+(``4_cts.odb``) and not in the placement's: the tree builder's long-wire repair
+(``clock_tree_synthesis -repair_clock_nets``) put it there (``4_1_cts.log``: "Found 3
+long wires", "Inserted 3 buffers in 3 nets"). Why that level's net is long enough for
+it was not read. The trunk rule's fix slows the trunk
 again, which moves the tiles' registers, and the balance's target with them.
 
 The hold margin at FF fell from P26's +5.0 ps to +0.015 ps on a path from a control

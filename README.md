@@ -37,7 +37,7 @@ Open, the rebuild for margin (`runs/closure.rst`):
   +0.015 ps (P26: +5.0 ps). The clock spread across the hierarchy grew to 122.6 ps at SS
   and 107.5 ps at FF (limit 100, P26: 97.3 and 91.3), both ends now the top's own
   registers, so `scripts/flat_timing.tcl` fails on P28: band 3's latest leaves sit behind
-  a repeater that the design repair put into the clock net, and the balance's buffers
+  a long-wire repeater that the tree builder put into the clock net, and the balance's buffers
   gained band 2's leaves 3.5 ps where it planned 26 (`runs/closure.rst`).
 - Views: `flow/write_views.tcl` (195f8c5) now times the tiles at the tree's arrival in the
   top's Liberty; P26's top views, as written, are about 540 ps off on every arc through a
