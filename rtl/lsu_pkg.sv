@@ -3,7 +3,9 @@
 package lsu_pkg;
 
   // tile sizes
-  localparam int SB_DEPTH = 38;
+  // A store holds its slot for K + 7 stores at a commit distance of K, and the interface's
+  // live-load bound (Controller rules, rule 7) allows K = 32 (specification, Store buffer depth).
+  localparam int SB_DEPTH = 39;
   localparam int LH_DEPTH = 32;
   localparam int CREDITS = 8;
 

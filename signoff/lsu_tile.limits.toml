@@ -35,7 +35,8 @@ top_supply_layer = "M6"
 [power]
 workload = "test=virus"
 
-# outline at RTL freeze: the routed cells at 56% utilisation of the core (116.4 x 78.6 um)
+# outline: the routed cells at 56% utilisation of the core; 116.4 x 78.6 um (9,147 um2) at the
+# RTL freeze with 38 store-buffer entries, and room for one more entry (about 3.5% of the cells)
 [[goal]]
 figure = "die_area_um2"
-max = 9150
+max = 9550

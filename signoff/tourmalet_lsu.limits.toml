@@ -105,8 +105,9 @@ figure = "load_latency_spread"
 value = "bench_max_load_latency_cycles - bench_min_load_latency_cycles"
 max = 0
 
-# outline at RTL freeze: eight tiles at 56% utilisation, channels under 10 um, the top-logic
-# column and the macro column (182.7 x 672.6 um)
+# outline: eight tiles at 56% utilisation, channels under 10 um, the top-logic column and the
+# macro column; 182.7 x 672.6 um (122,866 um2) at the RTL freeze, and room for the tile to grow
+# by one store-buffer entry in either direction
 [[goal]]
 figure = "die_area_um2"
-max = 123000
+max = 128000
