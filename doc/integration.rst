@@ -492,14 +492,19 @@ none of the following. Tourmalet-LSU interface, section Controller rules,
 states each rule in cycles at the pins.
 
 - Each cycle's loads target distinct banks, and so do its stores.
-- Within a column, stores arrive in non-decreasing tag order, restarting at
-  the squashed tag after a squash.
+- Within a column, stores arrive in non-decreasing tag order. After a squash
+  of ``s``, a column whose last store was not older than ``s`` presents its
+  next store not older than ``s``.
 - A commit comes 8 cycles or more after every load it covers and 4 cycles or
   more after every older store, and never while a report for a tag it covers
   waits for its squash.
-- A squash never covers a committed tag.
+- A squash never names the last committed tag or an older one, nor a tag
+  that a commit presented in the same cycle covers.
 - Live tags stay within 127 of the last committed tag.
 - At most 32 loads per column are uncommitted.
+- Every store finds a free slot in the store buffer. With one store per cycle
+  and no drain held by contention, this holds when each store is committed at
+  most ``SB_DEPTH`` - 7 = 32 cycles after it is presented.
 - Replays start at the earliest in the cycle after their squash. Reports in
   the two cycles after a squash can still name tags that it covers, and need
   no further squash.

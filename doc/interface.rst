@@ -188,8 +188,9 @@ A load presented in column ``k`` in cycle ``t`` returns with
 ``col_rd_valid[k]`` high in cycle ``t+8``, forwarded or not. All eight bytes
 are returned. Each byte is taken from the youngest store of the same column
 that is older than the load, covers the byte and was presented in cycle
-``t-1`` or earlier. A committed or draining store counts as older than every
-load, whatever its tag. A byte that no such store covers comes from the bank.
+``t-1`` or earlier. Of two stores with one tag, the later one is the younger.
+A committed or draining store counts as older than every load, whatever its
+tag. A byte that no such store covers comes from the bank.
 A word that was never written since power-up reads as undefined data.
 
 Stores
@@ -261,7 +262,8 @@ below.
    presented until a squash that covers ``r`` has been presented in cycle
    ``y-2`` or later. A squash in cycle ``y-2`` or ``y-1`` already covers the
    report, because the store behind it was checked before that squash acted.
-#. A squash never covers the last committed tag or any older one.
+#. A squash never names the last committed tag or an older one, nor a tag
+   that a commit presented in the same cycle covers.
 #. Every tag presented lies 1 to 127 after the last committed tag, or equals
    it for a store. Before the first commit, every live tag lies within 127 of
    the oldest one.
@@ -269,7 +271,12 @@ below.
    earlier that no commit or squash presented in cycle ``x`` or earlier covers
    number at most 32.
 #. Within a column, stores arrive in non-decreasing tag order. After a squash
-   of ``s``, the next store's tag is not older than ``s``.
+   of ``s``, a column whose last store was not older than ``s`` presents its
+   next store not older than ``s``.
+#. Every store finds a free slot (section Full store buffer). With one store
+   per cycle and no drain held by contention, this holds when each store is
+   committed at most ``SB_DEPTH`` - 7 cycles after it is presented, which is
+   32 cycles with 39 entries.
 
 
 Requests that meet
@@ -341,7 +348,7 @@ younger than ``c``, the squash column to accesses that the squash covers.
    * - Load presented in ``t``, in the input register and match
      - Not allowed. If presented anyway it enters the history and stays
        until a later commit
-     - Not entered in the history and not checked. Returns as usual
+     - Not entered in the history, not checked and no flag. Returns as usual
    * - Load presented in ``t-1``, in the select stage
      - Not allowed. If presented anyway it is retired at edge ``t+2``
      - Deleted from the history at edge ``t+2``. Returns as usual
@@ -395,10 +402,11 @@ order is kept between columns.
 Full store buffer
 -----------------
 
-A store presented in cycle ``t`` is written at edge ``t+2`` if a slot is free
-then. A slot released by an acknowledgment in cycle ``t+1`` counts as free.
-Otherwise the store is dropped, it neither forwards nor reaches memory, and the
-column's ``SB_OVERFLOW`` bit is set. It is still checked for misspeculation.
+Each column's store buffer has ``SB_DEPTH`` = 39 slots. A store presented in
+cycle ``t`` is written at edge ``t+2`` if a slot is free then. A slot released
+by an acknowledgment in cycle ``t+1`` counts as free. Otherwise the store is
+dropped, it neither forwards nor reaches memory, and the column's
+``SB_OVERFLOW`` bit is set. It is still checked for misspeculation.
 
 Full load history
 -----------------
@@ -541,8 +549,10 @@ event caused by a request presented in cycle ``t``. Writing 1 to a bit clears
 it, and a new event in the same cycle as the clear wins, so no event is lost. A column with
 ``TILE_EN`` clear ignores its loads and stores (no data, no flag, no report),
 while commits, squashes and drains go on. A change of ``CTRL`` takes effect in
-a core cycle inside the write access, so change it only while the affected
-columns are idle. Around the change a request may be taken or ignored.
+a core cycle inside the write access, so the affected columns (those whose
+``TILE_EN`` bit changes, and every column when ``MIS_EN`` changes) must present
+no request from the write's setup phase until it completes. A load taken
+earlier returns as usual.
 
 APB transfers
 -------------
@@ -571,6 +581,12 @@ r0,w1; down r1,w0; down r0) on all sixteen macros in parallel, then writes a
 pattern with alternating byte masks over a known background and reads it back.
 At the end ``BUSY`` falls, ``DONE`` rises and every failing macro's bit is set.
 The macros' contents are undefined after BIST.
+
+``BUSY`` rises 2 ``clk`` cycles after the core takes the start write, and
+``DONE`` rises 2,057 cycles after ``BUSY`` rises (7 quiet cycles, 2,048 cycles
+of macro access and one cycle each to flush and check). ``DONE`` is therefore
+set at most 2,059 ``clk`` cycles, about 2.42 us in ``func``, after the start
+write completes, and you can base a software time-out on that count.
 
 While BIST runs, every column ignores its loads and stores, and drain grants
 are held. Commits and squashes still act. Because BIST starts and ends at core
@@ -646,10 +662,13 @@ Around a reset you see the following at the ports:
   cycle later. With ``rst_n`` released away from a ``clk`` edge, simulation
   always gives cycles 5 and 4.
 - An APB access whose setup phase is in ``pclk`` cycle 4 after ``presetn``
-  rises, or later, is served. After ``rst_n`` alone, an access whose setup
-  phase is in ``pclk`` cycle 4 after ``rst_n`` rises, or later, is served
-  normally, and earlier ones can get ``apb_pslverr``. Each moves one cycle later
-  if its synchroniser resolves late.
+  rises, or later, is served. An access whose setup phase is in ``pclk`` cycle
+  1 to 3 after ``presetn`` rises waits until the slave leaves reset and is then
+  served, within the same bound (section APB transfers). After ``rst_n``
+  alone, an access whose setup phase is in ``pclk`` cycle 4 after ``rst_n``
+  rises, or later, is served normally, and earlier ones can get
+  ``apb_pslverr``. Each moves one cycle later if its synchroniser resolves
+  late.
 
 
 Test mode

@@ -68,15 +68,16 @@ Ordering rules
 Every access carries an 8-bit iteration tag. Tag ``a`` is older than tag ``b``
 when ``(b - a) mod 256`` lies in 1 to 127. "Not younger than ``c``" means
 ``(c - a) mod 256`` lies in 0 to 127, and "not older than ``s``" means
-``(a - s) mod 256`` lies in 0 to 127. Two accesses with the same tag are not
-ordered against each other, so a load never forwards from, and is never
+``(a - s) mod 256`` lies in 0 to 127. A load and a store with the same tag are
+not ordered against each other, so a load never forwards from, and is never
 reported against, a store of its own iteration.
 
 Dependent accesses stay in one column, and no order is kept between columns.
 Within a column the rules are these:
 
-- Stores arrive in non-decreasing iteration order. After a squash of ``s`` the
-  replayed stores start again at ``s`` or later.
+- Stores arrive in non-decreasing iteration order. After a squash of ``s``, a
+  column whose last store was not older than ``s`` presents its next store not
+  older than ``s``.
 - Loads may run ahead of older stores. Each load returns, byte by byte, the
   data of the youngest store that is older than the load and covers that byte,
   else the bank's data. All eight bytes are returned whatever the load's byte
@@ -113,11 +114,16 @@ interface, section Controller rules, gives each one in cycles at the pins.
    iteration ``c`` itself may arrive after the commit of ``c``.
 #. After a misspeculation report for tag ``r``, no commit of a tag not younger
    than ``r`` is issued until a squash that covers ``r`` has followed.
-#. A squash never names a committed tag.
+#. A squash never names the last committed tag or an older one, nor a tag
+   that a commit presented in the same cycle covers.
 #. Every live tag lies 1 to 127 after the last committed tag (or within 127 of
    the oldest uncommitted tag before the first commit). Stores of the last
    committed iteration itself are also allowed.
 #. At most 32 loads per column are uncommitted, the depth of the load history.
+#. Every store finds a free slot in the store buffer. With one store per cycle
+   and no drain held by contention, this holds when each store is committed at
+   most ``SB_DEPTH`` - 7 = 32 cycles after it is presented (section Store
+   buffer depth).
 
 Errors
 ------
@@ -143,11 +149,12 @@ The store buffer has ``SB_DEPTH`` entries, planned at 32. It is a circular
 queue in arrival order, so entry order is also iteration order. Each entry
 holds the word address (11 bits), data (64), byte enables (8), tag (8), stamp
 (6) and a state (free, waiting, committed, draining). A squash frees a suffix
-of waiting entries and moves the tail back. ``SB_DEPTH`` is 38. At the first
-synthesis it gave the tile about 24,300 cells without buffers and ties (25,800
-with them), against 23,500 at 37, so 38 is the value within the bound under
-Sizes and margins that brings the tile nearest 24,000 cells. Each entry
-writes through its own clock gate.
+of waiting entries and moves the tail back. ``SB_DEPTH`` is 39, the depth
+derived under Sizes and margins, which keeps every store at the longest commit
+distance that the controller rules allow. The first synthesis, with 38
+entries, gave the tile about 24,300 cells without buffers and ties (25,800
+with them), against 23,500 at 37. Each entry writes through its own clock
+gate.
 
 The load history has 32 entries (address, byte enables, tag and a valid bit)
 with free-slot allocation. Its depth is fixed by the controller rule on
@@ -240,8 +247,9 @@ older stamp (stamp ``i`` is older than ``j`` when ``(j - i) mod 64`` lies in 1
 to 31), and every head is eligible if that rule leaves none. The grant goes to
 the first eligible column at or after the bank's round-robin pointer, counting
 upward with wrap, and the pointer then moves to the column after the granted
-one. Oldest-first granting keeps two columns that alternate between banks one
-entry out of phase from locking into two-thirds throughput.
+one. Every pointer resets to column 0. Oldest-first granting keeps two
+columns that alternate between banks one entry out of phase from locking into
+two-thirds throughput.
 
 
 Top microarchitecture
@@ -469,15 +477,16 @@ repair, so the routed cell area is 3,700 to 4,200 um2. At 56% utilisation that
 needs 6,600 to 7,500 um2. A 1.5:1 rectangle of 105 x 70 um gives 7,350 um2,
 which puts the upper end of the growth at 56% and the lower end at 50%. The
 first placed run sets the final outline so that the routed area sits at 56%.
-The first synthesis counted the tile at about 24,300 cells without buffers and
-ties, against the planned 24,000. The top's own logic came to about 38,600
-cells with 8,700 flops, well over the planned 17,000 and the 21,000 to 25,000
-first expected with the drain queues. The queues alone hold 64 entries of 89
-bits, and with their read multiplexers, the per-bank write multiplexers, the
-bank and crossbar registers and the BIST they make up most of it. The locked
-limits set the top's ceiling at 78,000 cells, twice this recount, and hold the
-outline at RTL freeze as goals on the die area: the tile at most 9,150 um2 and the
-top at most 123,000 um2.
+The first synthesis, with 38 store-buffer entries, counted the tile at about
+24,300 cells without buffers and ties, against the planned 24,000. The top's
+own logic came to about 38,600 cells with 8,700 flops, well over the planned
+17,000 and the 21,000 to 25,000 first expected with the drain queues. The
+queues alone hold 64 entries of 89 bits, and with their read multiplexers, the
+per-bank write multiplexers, the bank and crossbar registers and the BIST they
+make up most of it. The locked limits set the top's ceiling at 78,000 cells,
+twice this recount, and goals on the die area of at most 9,550 um2 for the
+tile and 128,000 um2 for the top. Each is the outline at RTL freeze, which had
+38 store-buffer entries, with room added for one more entry.
 
 Pitch and die
 -------------
@@ -559,13 +568,20 @@ Take the power-virus pattern, in which every column presents the load and the
 store of one iteration in each cycle, and the controller commits the iteration
 presented in cycle ``i`` in cycle ``i + K``. The commit reaches the tile in the
 next cycle, so the load's history entry retires at edge ``i + K + 2``. The
-store is committed at the same edge, drained at ``i + K + 3``, granted at
-``i + K + 6`` and freed at ``i + K + 9``, seven edges after its load. The
-buffer then holds ``K + 7`` stores, and the history holds ``K + 1`` loads in
-the cycle of each commit, counting the load presented in that cycle. The
-history bounds ``K + 1`` at 32, so a full buffer without a history overflow
-needs ``SB_DEPTH`` of at most 31 + 7 = 38. A power-virus run at 39 (``K`` = 32)
-breaks the 32-load rule, and one at 38 fills the buffer with ``K`` = 31.
+store is committed at the same edge, drained at ``i + K + 3`` and granted at
+``i + K + 6``, and its release cycle is ``i + K + 8``. It holds its slot from
+edge ``i + 2`` until that release, and the store presented in cycle
+``i + K + 7`` is the first that can take the slot, at edge ``i + K + 9``. The
+stores of cycles ``i`` to ``i + K + 6`` therefore hold ``K + 7`` slots at once.
+
+In the cycle of each commit, the loads that no commit up to that cycle covers
+are the ``K`` presented after the committed iteration, and the controller rule
+allows 32 of them. The history holds them as well, because an entry retired by
+a commit of the same cycle counts as free for the load presented in that
+cycle. ``K`` can therefore reach 32, and ``SB_DEPTH`` = 32 + 7 = 39 is the
+depth that this pattern fills at that distance, with every store kept and no
+history overflow. A deeper buffer cannot be filled without breaking the
+32-load rule.
 
 The controller rules give the lower end of ``K``. A load returns in cycle
 ``i + 8``, so ``K`` is at least 8, and a buffer of 24 is filled with ``K`` = 17.
