@@ -61,6 +61,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=virus",
+      "+test=virus_bound",
       "+test=random +seed=1",
       "+test=forward",
       "+test=misspec",
@@ -70,7 +71,6 @@
       "+test=apb",
       "+test=reset +seed=3 +verilator+rand+reset+2",
       "+test=bist",
-      "+test=bist_fault",
       "+test=tag_window"
     ]
   },

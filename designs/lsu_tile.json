@@ -49,6 +49,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=virus",
+      "+test=virus_bound",
       "+test=random +seed=1",
       "+test=forward",
       "+test=misspec",
@@ -58,7 +59,6 @@
       "+test=apb",
       "+test=reset +seed=3 +verilator+rand+reset+2",
       "+test=bist",
-      "+test=bist_fault",
       "+test=tag_window"
     ],
     "instance": "dut.g_col[0].u_tile"

@@ -9,8 +9,9 @@ from dataclasses import dataclass, replace
 
 COLUMNS = 8
 BANKS = 8
-SB_DEPTH = 32
+SB_DEPTH = 39
 LH_DEPTH = 32
+LIVE_LOADS = 32
 CREDITS = 8
 LOAD_LATENCY = 8
 STATUS_DELAY = 4
@@ -392,8 +393,8 @@ class LsuModel:
 
 class Run:
 
-    def __init__(self):
-        self.model = LsuModel()
+    def __init__(self, sb_depth=SB_DEPTH):
+        self.model = LsuModel(sb_depth)
         self.plan = {}
         self.trace = []
 
@@ -620,23 +621,83 @@ def case_buffer_overflow(check):
     run = Run()
     for index in range(SB_DEPTH):
         run.store(index, 0, 0x100 + index, 1, index + 1)
-    run.store(32, 0, 0x300, 2, 0xD0)
-    run.commit(40, 1)
-    run.store(46, 0, 0x301, 2, 0xD1)
-    run.store(47, 0, 0x302, 2, 0xD2)
-    run.load(60, 0, 0x301, 3)
-    run.load(61, 0, 0x302, 3)
-    run.load(62, 0, 0x300, 3)
-    run.load(63, 0, 0x100, 3)
-    check.expect("flag before t+4", run.status(35) & 1, 0)
-    check.expect("flag at t+4", run.status(36) & 1, 1)
+
+    # fill, drop one, then free the oldest slot with a commit in cycle x
+    full = SB_DEPTH
+    x = full + 8
+    run.store(full, 0, 0x300, 2, 0xD0)
+    run.commit(x, 1)
+    run.store(x + 6, 0, 0x301, 2, 0xD1)
+    run.store(x + 7, 0, 0x302, 2, 0xD2)
+    run.load(x + 20, 0, 0x301, 3)
+    run.load(x + 21, 0, 0x302, 3)
+    run.load(x + 22, 0, 0x300, 3)
+    run.load(x + 23, 0, 0x100, 3)
+    check.expect("flag before t+4", run.status(full + 3) & 1, 0)
+    check.expect("flag at t+4", run.status(full + 4) & 1, 1)
     run.model.clear_status(1)
-    check.expect("flag before second drop", run.status(49) & 1, 0)
-    check.expect("flag after second drop", run.status(50) & 1, 1)
-    check.expect_read("store dropped at x+6", run, 60, 0, 0, defined=0)
-    check.expect_read("store taken at x+7", run, 61, 0, 0xD2)
-    check.expect_read("store dropped when full", run, 62, 0, 0, defined=0)
-    check.expect_read("drained store", run, 63, 0, 1)
+    check.expect("flag before second drop", run.status(x + 9) & 1, 0)
+    check.expect("flag after second drop", run.status(x + 10) & 1, 1)
+    check.expect_read("store dropped at x+6", run, x + 20, 0, 0, defined=0)
+    check.expect_read("store taken at x+7", run, x + 21, 0, 0xD2)
+    check.expect_read("store dropped when full", run, x + 22, 0, 0, defined=0)
+    check.expect_read("drained store", run, x + 23, 0, 1)
+
+
+def pattern_word(column, index):
+    row = index // 8
+    return (column + index) % BANKS | (row & 15) << 3 | column << 7 | (row >> 4) << 10
+
+
+# Power-virus pattern at commit distance K: in cycle i every column stores and loads iteration
+# i + 1, the load of the word stored one cycle earlier, and iteration i + 1 is committed in cycle
+# i + K. Every stored word is then read back. Returns STATUS and each column's lost store cycles.
+def bound_pattern(sb_depth, distance, cycles=120):
+    run = Run(sb_depth)
+    start = 2
+    run.commit(0, 0)
+    data = {}
+    for index in range(cycles + distance):
+        cycle = start + index
+        if index < cycles:
+            for column in range(COLUMNS):
+                data[column, index] = (column << 56 | index << 8 | 0xA5) ^ 0x5A5A5A5A5A5A5A5A
+                run.store(cycle, column, pattern_word(column, index), index + 1, data[column, index])
+                run.load(cycle, column, pattern_word(column, (index - 1) % 256), index + 1)
+        if index >= distance:
+            run.commit(cycle, index - distance + 1)
+
+    # read back with commits 16 cycles behind
+    first = start + cycles + distance + 30
+    for index in range(cycles + 16):
+        if index < cycles:
+            for column in range(COLUMNS):
+                run.load(first + index, column, pattern_word(column, index), (cycles + index + 1) % 256)
+        if index >= 16:
+            run.commit(first + index, (cycles + index - 15) % 256)
+    lost = {column: [] for column in range(COLUMNS)}
+    for index in range(cycles):
+        for column in range(COLUMNS):
+            valid, got, defined = run.read(first + index, column)
+            if not valid or defined != 0xFF or got != data[column, index]:
+                lost[column].append(index)
+    return run.status(first + cycles + 40), lost
+
+
+def case_live_load_bound(check):
+    # commit distance 32 keeps 32 loads live and fills the buffer exactly
+    status, lost = bound_pattern(SB_DEPTH, LIVE_LOADS)
+    check.expect("STATUS at distance 32", hex(status), hex(0))
+    check.expect("lost stores at distance 32", lost, {column: [] for column in range(COLUMNS)})
+
+    # one entry fewer drops the store of cycle 38 and one in every 39 after it
+    status, lost = bound_pattern(SB_DEPTH - 1, LIVE_LOADS)
+    check.expect("STATUS with one entry fewer", hex(status), hex(0xFF))
+    check.expect("lost stores with one entry fewer", lost, {column: [38, 77, 116] for column in range(COLUMNS)})
+
+    # distance 33 breaks the live-load rule and overflows the history
+    status, lost = bound_pattern(SB_DEPTH + 1, LIVE_LOADS + 1)
+    check.expect("STATUS at distance 33", hex(status), hex(0xFF00))
 
 
 def case_history_overflow(check):
@@ -676,6 +737,7 @@ CASES = [
     ("last committed valid bit", case_last_committed_valid),
     ("tag window of 127", case_tag_window),
     ("store buffer overflow", case_buffer_overflow),
+    ("live-load bound", case_live_load_bound),
     ("load history overflow", case_history_overflow),
     ("bank conflict", case_bank_conflict),
 ]

@@ -11,6 +11,9 @@ module tourmalet_lsu_tb;
   localparam int RESET_NS = 80;
   localparam int PCLK_NS = 10;
 
+  // Uncommitted loads per column (Controller rules, rule 7), the commit distance of the power virus
+  localparam int LIVE_LOADS = 32;
+
   // Run settings
   string test_name;
   real period_ns;
@@ -459,6 +462,22 @@ module tourmalet_lsu_tb;
     return 1;
   endfunction
 
+  // Covered by this cycle's commit or squash
+  function automatic bit covered_now(bit [ITER_W-1:0] iter);
+    return (request_cmt_valid && not_younger(iter, request_cmt_iter)) ||
+           (request_sq_valid && !is_older(iter, request_sq_iter));
+  endfunction
+
+  // Count the column's loads, this cycle's included, that no commit or squash up to this cycle covers
+  function automatic int live_loads(int column);
+    int count;
+    count = int'(request[column].ld_valid && !covered_now(request[column].ld_iter));
+    foreach (load_history[column][i]) begin
+      count += int'(!covered_now(load_history[column][i].iter));
+    end
+    return count;
+  endfunction
+
   function automatic void check_rules(int t);
     bit [BANKS-1:0] load_banks;
     bit [BANKS-1:0] store_banks;
@@ -477,8 +496,8 @@ module tourmalet_lsu_tb;
           rule_fail($sformatf("column %0d load iter %0d outside the window after commit %0d", k,
                               request[k].ld_iter, last_commit));
         end
-        if (rule_history_on && load_history[k].size() + 1 > LH_DEPTH) begin
-          rule_fail($sformatf("column %0d: more than %0d uncommitted loads", k, LH_DEPTH));
+        if (rule_history_on && live_loads(k) > LIVE_LOADS) begin
+          rule_fail($sformatf("column %0d: more than %0d uncommitted loads", k, LIVE_LOADS));
         end
       end
       if (request[k].st_valid) begin
@@ -924,7 +943,7 @@ module tourmalet_lsu_tb;
       if (!active_columns[k] || !column_enable[k]) begin
         continue;
       end
-      if (rand_range(0, 99) < rate_load && load_history[k].size() < LH_DEPTH) begin
+      if (rand_range(0, 99) < rate_load && load_history[k].size() < LIVE_LOADS) begin
         request[k].ld_valid = 1'b1;
         request[k].ld_addr = random_word(k, load_order[k]);
         request[k].ld_be = random_be();
@@ -1267,7 +1286,9 @@ module tourmalet_lsu_tb;
   // ---------------------------------------------------------------------------
   // Runs
 
-  // Power virus: every column loads and stores its own word each cycle, so every buffer entry matches
+  // Power virus: every column loads and stores its own word each cycle, so every buffer entry matches.
+  // The commit distance is the live-load bound, the longest that the controller rules allow. Each store
+  // then stays in the buffer while LIVE_LOADS + 7 stores arrive, which fills the buffer.
   task automatic test_virus();
     int lag;
     int total;
@@ -1275,7 +1296,7 @@ module tourmalet_lsu_tb;
     bit [ITER_W-1:0] iter;
     logic [31:0] status;
     if (!$value$plusargs("virus_lag=%d", lag)) begin
-      lag = SB_DEPTH - 7;
+      lag = LIVE_LOADS;
     end
     total = 4000;
     $display("[%0d] virus: %0d cycles, commit lag %0d", cycle, total, lag);
@@ -1312,6 +1333,63 @@ module tourmalet_lsu_tb;
     if (window_stores != COLUMNS * (window_end - window_start)) begin
       fail($sformatf("virus: %0d stores seen back in a %0d-cycle window, expected %0d", window_stores,
                      window_end - window_start, COLUMNS * (window_end - window_start)));
+    end
+  endtask
+
+  // Power virus at the live-load bound, every store to a word of its own. In cycle i each column stores
+  // iteration base + i to bank (k + i) mod 8 and loads iteration base + i from a word stored 1 to 48
+  // cycles earlier, and iteration base + i is committed in cycle i + LIVE_LOADS. Every stored word is
+  // read back after the drain, so a store that the buffer dropped shows as the word's older contents.
+  task automatic test_virus_bound();
+    bit [ITER_W-1:0] base;
+    int total;
+    int errors_before;
+    logic [31:0] status;
+    total = 256;
+    preload();
+    base = newest_iter;
+    $display("[%0d] virus_bound: %0d cycles, commit distance %0d, every store to a word of its own", cycle, total,
+             LIVE_LOADS);
+    for (int i = 0; i < total + LIVE_LOADS; i++) begin
+      if (i < total) begin
+        int earlier;
+
+        // Wrap below cycle 0 to the preloaded words
+        earlier = (i - 1 - (5 * i) % 48) & 255;
+        for (int k = 0; k < COLUMNS; k++) begin
+          put_store(k, word_of(k, i / 8, (k + i) % BANKS), base + ITER_W'(i), rand64());
+          put_load(k, word_of(k, earlier / 8, (k + earlier) % BANKS), base + ITER_W'(i));
+        end
+      end
+      if (i >= LIVE_LOADS) begin
+        put_commit(base + ITER_W'(i - LIVE_LOADS));
+      end
+      step();
+    end
+    newest_iter = base + ITER_W'(total);
+    idle(60);
+
+    // Read back every stored word
+    $display("[%0d] virus_bound: reading back %0d words per column", cycle, total);
+    errors_before = errors;
+    base = newest_iter;
+    for (int i = 0; i < total + 16; i++) begin
+      if (i < total) begin
+        for (int k = 0; k < COLUMNS; k++) begin
+          put_load(k, word_of(k, i / 8, (k + i) % BANKS), base + ITER_W'(i));
+        end
+      end
+      if (i >= 16) begin
+        put_commit(base + ITER_W'(i - 16));
+      end
+      step();
+    end
+    newest_iter = base + ITER_W'(total);
+    settle(20);
+    $display("[%0d] virus_bound: %0d words read back, %0d wrong", cycle, COLUMNS * total, errors - errors_before);
+    apb_read(REG_STATUS, status);
+    if (status != 0) begin
+      fail($sformatf("virus_bound: STATUS 0x%08h, expected 0 (no overflow or conflict)", status));
     end
   endtask
 
@@ -1659,17 +1737,22 @@ module tourmalet_lsu_tb;
   endtask
 
   // Full store buffer, with each release making room for the next store. Every column stores and loads
-  // in every cycle, and the iteration of cycle n is committed in cycle n + SB_DEPTH - 7, which keeps
-  // exactly SB_DEPTH stores in the buffer. The store of cycle n is released in cycle n + SB_DEPTH + 1,
-  // and the store presented one cycle earlier is written into its slot at the edge that frees it. The
-  // load of that cycle reads the word of the released store, moved by the pass's offset, and must
-  // return the released store's bytes from the bank, never those of the store written in its place.
-  // Words repeat every 64 stores, so no younger store to the word is presented before the load.
+  // in every cycle, and the iteration of cycle n is committed in cycle n + LIVE_LOADS, the live-load
+  // bound, which keeps LIVE_LOADS + 7 stores in the buffer, every entry of it. The store of cycle n is
+  // released in cycle n + LIVE_LOADS + 8, and the store presented one cycle earlier is written into its
+  // slot at the edge that frees it. The load of that cycle reads the word of the released store, moved
+  // by the pass's offset, and must return the released store's bytes from the bank, never those of the
+  // store written in its place. Words repeat every 64 stores, so no younger store to the word is
+  // presented before the load.
   task automatic release_match();
     int lag;
     int release_after;
-    lag = SB_DEPTH - 7;
+    lag = LIVE_LOADS;
     release_after = lag + 8;
+    if (SB_DEPTH != LIVE_LOADS + 7) begin
+      fail($sformatf("commit_squash: release_match needs %0d entries for a full buffer, SB_DEPTH is %0d",
+                     LIVE_LOADS + 7, SB_DEPTH));
+    end
     for (int offset = -2; offset <= 2; offset++) begin
       bit [ITER_W-1:0] base;
       int total;
@@ -2025,8 +2108,8 @@ module tourmalet_lsu_tb;
     for (int n = 0; n < 200; n++) begin
       put_store(4, word_of(4, n % 32, 0), tag + ITER_W'(n), rand64());
       put_store(5, word_of(5, n % 32, 0), tag + ITER_W'(n), rand64());
-      if (n >= SB_DEPTH - 7) begin
-        put_commit(tag + ITER_W'(n - (SB_DEPTH - 7)));
+      if (n >= LIVE_LOADS) begin
+        put_commit(tag + ITER_W'(n - LIVE_LOADS));
       end
       step();
     end
@@ -2071,7 +2154,7 @@ module tourmalet_lsu_tb;
     int total;
     bit [ITER_W-1:0] iter;
     logic [31:0] status;
-    lag = SB_DEPTH - 7;
+    lag = LIVE_LOADS;
     total = 800;
     preload();
     $display("[%0d] drain_skew: %0d cycles, columns in pairs alternate banks out of phase", cycle, total);
@@ -2970,6 +3053,7 @@ module tourmalet_lsu_tb;
     power_on_reset();
     case (test_name)
       "virus": test_virus();
+      "virus_bound": test_virus_bound();
       "random": test_random();
       "forward": test_forward();
       "misspec": test_misspec();
@@ -2978,7 +3062,11 @@ module tourmalet_lsu_tb;
       "drain_skew": test_drain_skew();
       "apb": test_apb();
       "reset": test_reset();
-      "bist": test_bist();
+      // good memory, then a stuck-at cell
+      "bist": begin
+        test_bist();
+        test_bist_fault();
+      end
       "bist_fault": test_bist_fault();
       "tag_window": test_tag_window();
       default: fail($sformatf("unknown test %s", test_name));
