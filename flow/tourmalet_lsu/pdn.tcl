@@ -21,7 +21,7 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.96 -pitch 10.8 -offset 1.0
 
 # M8 and M9 straps from the bumps
-# Bumps of each rail stand 50 um apart as 16 um pads. Straps at 8 um per rail put two
+# Bumps stand on one 50 um array as 16 um pads, the rails alternating. Straps at 8 um per rail put two
 # of them under every pad, so each pad feeds at several points. The straps are as wide
 # as the layers allow (2.0 um). With sign-off's powers and feed points on run P26's
 # database, dividing one layer's resistance by ten at a time showed the feed from the

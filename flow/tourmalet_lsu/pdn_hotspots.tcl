@@ -1,4 +1,4 @@
-# Top-logic column straps
+# Top-logic and register-file column straps
 
 # Under the power virus the column between the tiles and the register files holds the
 # top's worst drop (run P26: 9.21 mV on VDD, 7.28 mV on VSS). About half of it builds up
@@ -39,3 +39,22 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 \
 # Add M6 straps halfway between the existing ones
 # They stop at the tile and macro halos, so they fill the column and the channels.
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 3.213
+
+# Add M7 straps over the register-file column and its pin halo
+# With the bumps of both rails on one 50 um array, each rail has a bump only every 100 um
+# along the register-file column, and most of the column's drop builds up in the M9 and
+# M7 straps that feed it from north and south. So the M7 straps from the pin halo to the
+# east edge get a quarter of the die's pitch. A pair's east edge lies 1.776 um east of
+# its first strap's centre. An estimate on run P29's placed database, with sign-off's
+# powers and the flow's layer resistances, put the die's worst drop at 8.27 mV on VDD and
+# 7.98 mV on VSS, against 10.96 and 10.57 mV without them. The straps take about 90 of
+# the 250 M7 tracks east of 165 um.
+set core_east [expr {[[$block getCoreArea] xMax] / double($dbu)}]
+foreach shift {3.7 6.4 9.1} {
+  set first_pair [expr {int(ceil(($column_east - 5.0 - $core_x - $shift) / 10.8))}]
+  set last_pair [expr {int(floor(($core_east - 1.776 - $core_x - $shift) / 10.8))}]
+  if {$last_pair >= $first_pair} {
+    add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.96 -pitch 10.8 \
+      -offset [expr {$shift + $first_pair * 10.8}] -number_of_straps [expr {$last_pair - $first_pair + 1}]
+  }
+}
