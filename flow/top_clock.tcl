@@ -152,6 +152,11 @@ set ::top_clock_sram_pins {}
 set ::top_clock_gate_pins {}
 set small_gate_sinks 16
 set band_count [lrepeat 8 0]
+set west_sinks [lrepeat 8 {}]
+set tile_east 0.0
+foreach tile $tiles {
+  set tile_east [expr {max($tile_east, [[[lindex $tile 2] getBBox] xMax] / double($dbu))}]
+}
 foreach iterm $sinks {
   set inst [$iterm getInst]
   set master [$inst getMaster]
@@ -175,6 +180,11 @@ foreach iterm $sinks {
       set row $index
     }
   }
+  # keep the registers west of the tiles apart
+  if {([$box xMin] + [$box xMax]) / 2.0 / $dbu < $tile_east} {
+    lset west_sinks $row [concat [lindex $west_sinks $row] [list $iterm]]
+    continue
+  }
   $iterm connect [lindex $band_nets $row]
   lset band_count $row [expr {[lindex $band_count $row] + 1}]
 }
@@ -188,6 +198,43 @@ foreach net $band_nets count $band_count {
   }
 }
 
+# Give the registers west of the tiles a tree of their own
+# A row's registers stand mostly in the top-logic column, and a few west of the tiles or
+# in the channels between them. With both in one tree, the sink region spans the tile,
+# and the tree builder, which gives each branch at least 40% of the sink clusters, hands
+# the western branch clusters of the column. Its buffer then clocked them over a wire
+# across the tile and back, and the long-wire repair put a repeater there (run P28: band
+# 3's latest registers at 629 ps, behind 74.6 ps of wire). The western registers get a
+# buffer among them, fed by a buffer beside their tap. Hung on the band's net instead,
+# that buffer shared one tree with the band's clock gates, and the gates on its branch
+# were clocked about 40 ps late.
+set west_nets {}
+foreach tap $tap_nets group $west_sinks row {0 1 2 3 4 5 6 7} {
+  if {![llength $group]} {
+    continue
+  }
+
+  # place the buffer at the register nearest the group's centre
+  set points {}
+  set x 0.0
+  set y 0.0
+  foreach iterm $group {
+    set box [[$iterm getInst] getBBox]
+    lappend points [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    set x [expr {$x + [lindex $points end 0] / [llength $group]}]
+    set y [expr {$y + [lindex $points end 1] / [llength $group]}]
+  }
+  set nearest [lindex [lsort -real -index 0 [lmap point $points {
+    list [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}] {*}$point
+  }]] 0]
+  set feed [::top_clock_buffer clk_band_${row}_west_feed $band_master $tap [expr {$trunk_x + 4.0}] [lindex $tiles $row 0]]
+  set west_net [::top_clock_buffer clk_band_${row}_west $band_master $feed [lindex $nearest 1] [lindex $nearest 2]]
+  foreach iterm $group {
+    $iterm connect $west_net
+  }
+  lappend west_nets [$west_net getName]
+}
+
 # Name the nets the tree builder is to buffer
 # Listed nets are the only ones built, so every clock gate's output and the APB clock
 # go in with the bands.
@@ -197,6 +244,7 @@ foreach net $band_nets count $band_count {
     lappend tree_nets [$net getName]
   }
 }
+lappend tree_nets {*}$west_nets
 set pclk_net [[$block findBTerm pclk] getNet]
 lappend tree_nets [$pclk_net getName]
 foreach inst [$block getInsts] {
@@ -206,6 +254,6 @@ foreach inst [$block getInsts] {
   }
 }
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets [join $tree_nets " "]]
-puts "top_clock: trunk of $depth levels to 8 taps, band sinks $band_count,\
+puts "top_clock: trunk of $depth levels to 8 taps, band sinks $band_count, western sinks [lmap group $west_sinks {llength $group}],\
   [llength $::top_clock_sram_pins] register-file clock pins held, [llength $::top_clock_gate_pins] small clock gates held,\
   [llength $tree_nets] nets for the tree"

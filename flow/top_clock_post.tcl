@@ -179,7 +179,7 @@ for {set row 0} {$row < 8} {incr row} {
   lappend summary "band $row: tile [format %.0f $target] ps, registers [format %.0f $band_mean] ps"
 }
 
-# Collect the tree's nets and register pins below the bands
+# Collect the tree's nets and register pins below the bands and their western buffers
 # Registers behind clock gates count towards the means, but only nets ahead of every
 # gate may feed a register file or a held gate. Run P20 took a gated net for both (a
 # register file clocked through a BIST gate, and a drain queue's head gate through an
@@ -187,11 +187,13 @@ for {set row 0} {$row < 8} {incr row} {
 set tree_nets {}
 set register_pins {}
 for {set row 0} {$row < 8} {incr row} {
-  set band [$block findInst clk_band_$row]
-  if {$band == "NULL"} {
-    continue
+  set nets {}
+  foreach name [list clk_band_$row clk_band_${row}_west] {
+    set buffer [$block findInst $name]
+    if {$buffer != "NULL"} {
+      lappend nets [list [[$buffer findITerm Y] getNet] 0]
+    }
   }
-  set nets [list [list [[$band findITerm Y] getNet] 0]]
   while {[llength $nets]} {
     lassign [lindex $nets 0] net gated
     set nets [lrange $nets 1 end]
