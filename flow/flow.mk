@@ -46,7 +46,7 @@ $(TILE)/place.stamp: stamps
 $(TILE)/route.stamp: stamps
 	@$(STAMP) $@ $(LSU_ROOT)/flow/post_cts.tcl $(LSU_ROOT)/flow/vt_eco.tcl
 $(TILE)/final.stamp: stamps
-	@$(STAMP) $@ $(LSU_ROOT)/flow/slew_eco.tcl
+	@$(STAMP) $@ $(LSU_ROOT)/flow/gate_eco.tcl $(LSU_ROOT)/flow/slew_eco.tcl
 $(TILE)/views.stamp: stamps
 	@$(STAMP) $@ $(LSU_ROOT)/flow/write_views.tcl
 $(TOP)/synth.stamp: stamps
@@ -115,12 +115,14 @@ $(TILE)/routed.odb: $(TILE)/placed.odb $(TILE)/route.stamp
 	$(TILE_ORFS) do-gds
 	cp $(TILE)/$(call RESULTS,lsu_tile)/6_final.odb $@
 
-# Tile slew ECO on the routed database
+# Tile clock-gate and slew ECOs on the routed database
 # A stage of its own, with its own stamp: it starts from the routed database each time,
-# swaps the drivers of the nets whose slew nears sign-off's limit to their SLVT twins and
-# writes the GDS again. The routing and parasitics stay as they are.
+# swaps the clock gates short of enable setup to faster twins and the drivers of the
+# nets whose slew nears sign-off's limit to their SLVT twins, and writes the GDS again.
+# The routing and parasitics stay as they are.
 $(TILE)/final.odb: $(TILE)/routed.odb $(TILE)/final.stamp
 	cp $(TILE)/routed.odb $(TILE)/$(call RESULTS,lsu_tile)/6_final.odb
+	$(TILE_ORFS) RUN_SCRIPT=$(LSU_ROOT)/flow/gate_eco.tcl run
 	$(TILE_ORFS) RUN_SCRIPT=$(LSU_ROOT)/flow/slew_eco.tcl run
 	$(TILE_ORFS) do-gds
 	cp $(TILE)/$(call RESULTS,lsu_tile)/6_final.odb $@

@@ -2,18 +2,18 @@ name,figure,value
 lsu_tile,bench_load_latency_cycles,8
 lsu_tile,bench_loads_per_cycle,8
 lsu_tile,bench_stores_per_cycle,8
-lsu_tile,cell_area_um2,4895.21
-lsu_tile,core_area_um2,8730.91
-lsu_tile,die_area_um2,9147.43
+lsu_tile,cell_area_um2,4904.23
+lsu_tile,core_area_um2,8747.42
+lsu_tile,die_area_um2,9164.4
 lsu_tile,excepted_endpoints,0
 lsu_tile,exceptions,2
-lsu_tile,hold_slack_ns,0.00552
+lsu_tile,hold_slack_ns,0.004568
 lsu_tile,period_ns,1.176
-lsu_tile,power_mw,10.8256
-lsu_tile,setup_slack_ns,0.000401
-lsu_tile,synth_cells,25821
-lsu_tile,timed_endpoints,25344
-lsu_tile,wire_length_um,262815
+lsu_tile,power_mw,10.9557
+lsu_tile,setup_slack_ns,-0.025626
+lsu_tile,synth_cells,25921
+lsu_tile,timed_endpoints,25790
+lsu_tile,wire_length_um,275267
 tourmalet_lsu,bench_load_latency_cycles,8
 tourmalet_lsu,bench_loads_per_cycle,8
 tourmalet_lsu,bench_stores_per_cycle,8

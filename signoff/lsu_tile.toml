@@ -6,14 +6,15 @@ synth = "build/lsu_tile/synth.v"
 odb = "build/lsu_tile/orfs/results/asap7/lsu_tile/base/6_final.odb"
 gds = "build/lsu_tile/orfs/results/asap7/lsu_tile/base/6_final.gds"
 
-# The tile's slew ECO stage (flow/slew_eco.tcl) only swaps the drivers of nets near the
-# slew limit to their SLVT twins on the routed database: sign-off compares the final
-# database with the routed one that the stage started from.
+# The tile's ECO stage only swaps threshold flavours on the routed database: clock gates
+# short of enable setup to their LVT or SLVT twins (flow/gate_eco.tcl), then the drivers of
+# nets near the slew limit to their SLVT twins (flow/slew_eco.tcl). Sign-off compares the
+# final database with the routed one that the stage started from.
 [frozen]
 start = "build/lsu_tile/routed.odb"
 keep = ["logic", "placement", "clock_tree", "pins", "outline"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6"]
-reason = "the slew ECO stage swaps threshold flavours in place and leaves the routing as it is"
+reason = "the ECO stage swaps threshold flavours in place and leaves the routing as it is"
 
 [[mode]]
 name = "func"
