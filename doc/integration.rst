@@ -387,28 +387,28 @@ peak current and dynamic drop are not yet measured.
 Bumps
 -----
 
-Each rail has 16 um bump pads on the block's M9 straps at 50 um pitch both
-ways, over the whole die, the macro column included. The centres below are
-those that ``scripts/bump_sources.py`` wrote from P26's routed top into the
-sign-off configuration's feed points.
+The block's 16 um bump pads stand on one array at 50 um pitch both ways over
+the whole die, the macro column included, on the block's M9 straps. Neighbours
+along a row or a column belong to opposite rails. The centres below are those
+that ``scripts/bump_sources.py`` writes from the top's database into the
+sign-off configuration's feed points (run P29).
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 44 40
+   :widths: 30 70
 
-   * - Rail
-     - Rows (y of the centres)
-     - Columns (x of the centres)
-   * - ``VSS``
+   * - Array
+     - Centres
+   * - Rows
      - 14 rows, y = 11.285 + 50n um (n = 0 to 13)
-     - 24.682, 74.682, 124.682 and 174.682 um
-   * - ``VDD``
-     - 13 rows, y = 36.285 + 50n um (n = 0 to 12)
-     - the same
+   * - Columns
+     - 24.898, 74.898, 124.898 and 174.898 um
+   * - Rails
+     - ``VSS`` where the row number plus the column number counted from the
+       east is even, ``VDD`` elsewhere (the south-east bump is ``VSS``)
 
-That gives 56 ``VSS`` and 52 ``VDD`` bumps. In each column the rails alternate
-25 um apart, and no edge strip is more than 36.3 um from a row of either rail.
-The east column is pulled in so that its pads end at the die's east edge.
+That gives 28 ``VSS`` and 28 ``VDD`` bumps. The east column is pulled in so
+that its pads end at the die's east edge.
 Connect every pad to the chip's bump of the same net.
 
 IR drop

@@ -416,13 +416,13 @@ Power
 The tile has M1 and M2 follow-pin rails, M5 and M6 straps, and its supply pins
 on M6. It routes signals on M1 to M6. The top adds M7 straps over the whole
 die, which connect to the tile pins and to the macro grids (M5 over the
-macros' M4 pins), and M8 and M9 straps fed from bumps. Each rail has its bumps
-at 50 um pitch over the whole die, the macro column included. The bump columns
-stand 50 um apart, counted west from the macro column, and VDD and VSS alternate
-25 um apart in each column. The rows are centred on the die: VSS takes every row
-that fits (14, from y = 11.3 um) and VDD sits half a pitch above each (13), so
-neither rail leaves an edge strip more than 36.3 um from its nearest row; 56 VSS
-and 52 VDD bumps. Each bump is a 16 um pad, and the IR analysis feeds each rail at
+macros' M4 pins), and M8 and M9 straps fed from bumps. The bumps of both rails
+stand on one array at 50 um pitch over the whole die, the macro column included,
+and neighbours along a row or a column belong to opposite rails, so each rail's
+own bumps are 71 um apart on the diagonals. The columns stand 50 um apart,
+counted west from the macro column, and the 14 rows are centred on the die
+(from y = 11.3 um), which gives 56 bumps, 28 of each rail. Each bump is a 16 um
+pad, and the IR analysis feeds each rail at
 the M9 strap points under each pad. The top routes signals on M1 to M7.
 
 The specification's IR limit is 3% per rail at 1.25 times the power-virus
