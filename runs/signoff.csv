@@ -7,10 +7,10 @@ lsu_tile,core_area_um2,8747.42
 lsu_tile,die_area_um2,9164.4
 lsu_tile,excepted_endpoints,0
 lsu_tile,exceptions,2
-lsu_tile,hold_slack_ns,0.004568
+lsu_tile,hold_slack_ns,0.002823
 lsu_tile,period_ns,1.176
-lsu_tile,power_mw,10.9557
-lsu_tile,setup_slack_ns,-0.025626
+lsu_tile,power_mw,10.96
+lsu_tile,setup_slack_ns,0.012482
 lsu_tile,synth_cells,25921
 lsu_tile,timed_endpoints,25790
 lsu_tile,wire_length_um,275267

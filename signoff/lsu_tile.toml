@@ -14,7 +14,8 @@ gds = "build/lsu_tile/orfs/results/asap7/lsu_tile/base/6_final.gds"
 start = "build/lsu_tile/routed.odb"
 keep = ["logic", "placement", "clock_tree", "pins", "outline"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6"]
-reason = "the ECO stage swaps threshold flavours in place and leaves the routing as it is"
+except = ["u_store_buffer.g_entry*.u_entry.u_gate.u_cell"]
+reason = "the ECO stage swaps threshold flavours in place and leaves the routing as it is; the store-buffer entries' clock gates are clock-tree cells, which the clock-gate ECO swaps"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,240 @@
+Rebuild with 39 store-buffer entries: T10, T11 and P29
+======================================================
+
+The store buffer grew from 38 to 39 entries (record Store buffer at the live-load
+bound), and the bumps of both rails moved onto one 50 um array. Both need a new layout
+of both levels. Runs T10, T11 and P29 belong to this rebuild. Times are UTC on
+2026-12-26; every run is at 8 threads, with detailed routing at 14.
+
+Tile T10
+--------
+
+T10 is ``make place`` and ``make tile-views`` in the working build at commit f8a14c3,
+16:50 to 19:08. The floorplan generator sized the tile from the new synthesis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T9 (38 entries)
+     - T10 (39 entries)
+   * - cells at synthesis
+     - 25,821
+     - 25,921
+   * - scan flops
+     - 6,209
+     - 6,320
+   * - outline
+     - 116.424 x 78.570 um
+     - 116.640 x 78.570 um (9,164.4 um2, goal at most 9,550)
+   * - detailed routing
+     - 59 min at 8 threads
+     - 1 h 48 min at 14 threads, beside the top's placement and four single-thread
+       clock-tree trials
+   * - cell area after routing
+     - 4,895 um2
+     - 4,904 um2
+
+The detailed routing time at 14 threads is no clean measure: the machine carried up to
+13 other threads through most of it.
+
+Its sign-off run (``make tile-signoff`` inside ``make signoff``, 19:09 to 19:46) failed
+one check::
+
+    FAIL  slack        29 of 30 items passed, 252 s
+            fail setup/func/SS: -0.025626 ns (at least 0), ctl_sq_iter[1] to u_store_buffer.g_entry[19].u_entry.u_gate.u_cell/ENA; 25 of 12713 endpoints miss, by 0.2012 ns in all
+    SIGNOFF FAIL lsu_tile (not signed off): 27 passed; failed: slack
+
+Every missing endpoint is a store-buffer entry's clock-gate enable, reached from the
+squash tag through the entries' tag comparison (14 cells, already SLVT). The gate
+(``ICGx1``, RVT) sits at 207 to 234 ps in the tree, about 195 ps ahead of its
+registers, and its enable setup at SS is 74 ps. T9 had the same worst path at +0.4 ps.
+The flow's repairs leave clock gates alone (``ICG*`` is on the dont-use list), and the
+threshold ECO offers no twin for them.
+
+Read on T10's final database with sign-off's SS and FF parasitics, with each gate swapped
+in place (``openroad``, all 39 entry gates at once):
+
+.. list-table::
+   :header-rows: 1
+
+   * - entry gates
+     - worst enable setup at SS
+     - setup at SS, whole tile
+     - hold at FF, whole tile
+   * - RVT (T10)
+     - -25.6 ps, 25 endpoints under 0
+     - -25.6 ps
+     - +4.57 ps
+   * - all LVT
+     - +6.5 ps
+     - +6.5 ps
+     - +1.76 ps
+   * - all SLVT
+     - +25.7 ps
+     - +23.0 ps
+     - -0.01 ps
+
+A faster gate also clocks its registers earlier, which costs hold on the paths that they
+launch, so a blanket swap trades one miss for another. The fix is a stage of the tile's
+ECO (``flow/gate_eco.tcl``, ahead of the slew ECO on the routed database): each clock gate
+whose enable has less than 15 ps of setup goes to its LVT twin, and to its SLVT twin where
+the LVT one leaves it short, unless the swap leaves a hold path from the gate's own
+registers under 4 ps and worse than before, in which case it goes back one flavour. The
+twins share the footprint and pins, so the routing stays as it is. Sign-off's frozen check
+lists the entries' gates as exceptions to the clock tree it compares.
+
+Tile T11
+--------
+
+T11 is T10's routed database through the changed ECO stage (commit 05e6031, 19:45 to
+19:54). From the stage's log, on the final report's extraction::
+
+    gate_eco: 73 clock gates, margin 15.0 ps, hold margin 4.0 ps
+    gate_eco: u_store_buffer.g_entry\[19\].u_entry.u_gate.u_cell ICGx1_ASAP7_75t_R -> ICGx1_ASAP7_75t_SL, enable setup -25.2 -> 8.9 ps, hold from its registers 11.6 -> 6.9 ps
+    gate_eco: u_store_buffer.g_entry\[0\].u_entry.u_gate.u_cell kept as ICGx1_ASAP7_75t_L, its SL twin leaves hold from its registers at 2.7 ps
+    gate_eco: 32 clock gates swapped
+    worst slack max 12.48
+    worst slack min 2.91
+
+Of the 39 entry gates, 21 went to LVT and 11 to SLVT. The tile's insertion delay in its
+slow view fell from 264.6 to 258.6 ps, since the swapped gates clock their registers
+earlier.
+
+Its sign-off run (``make tile-signoff``, 20:12 to 20:38, 4 threads) with the locked
+limits compared::
+
+    PASS  frozen       17 of 17 items passed, 132 s
+    PASS  slack        30 of 30 items passed, 167 s
+    figures: ... synth_cells=25921 die_area_um2=9164.4 cell_area_um2=4904.2 power_mw=10.96 setup_slack_ns=0.012482 hold_slack_ns=0.002823 ...
+    SIGNOFF PASS lsu_tile: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+
+A first run of T11 (19:55) failed the frozen check on the 32 swapped gates, which it
+counts as clock-tree changes; it was stopped, the gates were listed as exceptions in
+``signoff/lsu_tile.toml``, and the run above followed. The tile's own checks after it pass:
+scan shift on 4 chains of 1,580 flops (197 s), the four-state reset check on the final
+netlist, and the floorplan check (utilisation 56.1%, 11 of 11).
+
+.. list-table:: T9 against T11, sign-off figures
+   :header-rows: 1
+
+   * - figure
+     - T9 (38 entries)
+     - T11 (39 entries)
+   * - setup at SS (ps)
+     - +0.4
+     - +12.5
+   * - hold at FF (ps)
+     - +5.5
+     - +2.8
+   * - power under the power virus (mW)
+     - 10.83
+     - 10.96
+   * - worst IR drop, VDD (mV)
+     - 2.50
+     - 2.47, at ``clkbuf_3_1__f_clk_regs`` (42.3, 31.1) um
+   * - worst IR drop, VSS (mV)
+     - 2.00
+     - 2.88, at the same buffer
+   * - die area (um2)
+     - 9,147
+     - 9,164
+
+Hold at FF fell to +2.8 ps, under the 4 to 6 ps by which flat timing has read a tile's
+hold worse than the tile alone. The top's flat timing on T11 has not run yet.
+
+Top P29
+-------
+
+P29 is the top on the 39-entry tile, with three changes to the top's flow:
+
+- The trunk's non-default rule keeps the default width with double spacing (commit
+  482892f). P28's double widths are not among the widths that M4 to M7 allow.
+- The bumps of both rails stand on one 50 um array, the rails alternating, and the M7
+  straps over the register-file column get a quarter of the die's pitch (commit a9e19e3).
+- Each tile row's registers west of the tiles get a clock tree of their own, fed beside
+  their tap (commit 3f5debc).
+
+TOP_STATUS
+
+The bump array and the straps
+-----------------------------
+
+With 28 bumps a rail in place of 52 and 56, each rail's bumps stand 71 um apart on the
+diagonals and 100 um apart along a column. OpenROAD's static analysis on copies of P29's
+placed database (the platform's layer resistances, M8 and M9 at the extraction rules'
+8.4e-3 and 8.9e-3 ohm a square, one source point a feed point, each tile at 11.0 mW and
+each register file at its Liberty power plus 1.5 mW, the top's cells at a switching
+activity of 0.7, about 238 mW in all) gave the top's worst drop at 1x power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bumps and straps
+     - VDD (mV)
+     - VSS (mV)
+   * - old array (52 VDD, 56 VSS), P28's straps
+     - 5.88
+     - 5.26
+   * - one 50 um array, P28's straps
+     - 10.96
+     - 10.57
+   * - one 50 um array, M7 at a quarter pitch over the register-file column
+     - 8.27
+     - 7.98
+
+On the old array this analysis read within 1% of P28's sign-off (5.84 and 5.20 mV). The
+worst spots with the new array are register files halfway between their rail's bumps.
+Dividing one layer's resistance by ten at a time took VDD's worst from 11.15 to 5.23 mV
+(M9), 5.94 (M8), 8.20 (M7) and 9.02 (M5 and M6), so the feed from the bumps dominates,
+and M8 and M9 are already at their widest. The added M7 straps take about 90 of the 250
+M7 tracks east of 165 um; the placed database's global route showed no overflow with
+them. These are estimates on a placed database; sign-off's ``ir`` check and
+``scripts/ir_hierarchy.py`` on the routed top give the figures that count.
+
+The west clock trees
+--------------------
+
+Each tile row's top registers stand mostly in the top-logic column and a few (9 to 27 a
+row) west of the tiles or in the channels. With both on one net, the tree builder's sink
+region spanned the tile (120 x 59 um for row 3), and since it gives each branch at least
+40% of the sink clusters (``-clustering_unbalance_ratio``, default 0.6), the western
+branch took clusters of the column and clocked them across the tile and back. That wire
+is the one that the long-wire repair buffered in P28 (``wire24975`` in row 3) and again on
+P29's placement (``wire24809`` in row 4). Read at the tree step on P29's placement
+(placement parasitics, a copy of the placed tile's views with P28's insertion delay, the
+balance after the tree included; late arrivals at SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - one net a row
+     - the same without ``-repair_clock_nets``
+     - west registers on their own tree
+   * - top registers, earliest to latest
+     - 498.6 to 670.7 ps
+     - 498.6 to 697 ps
+     - 432.6 to 624.6 ps
+   * - worst register clock-pin slew
+     - 74.5 ps, 17 pins over 60
+     - 74.5 ps
+     - 62.2 ps, 4 pins over 60
+   * - worst input slew of a row's tree buffer
+     - 254.5 ps
+     - 353.1 ps
+     - 81.5 ps
+   * - long-wire repeaters inside a row's tree
+     - 1
+     - 0
+     - 0 (2 on the feeds of whole west groups)
+
+Each row's latest group is now a clock gate's own subtree (the drain queues' entry
+gates, 600 to 625 ps), which the tree builder does not balance against the row's
+register tree. The west groups come out early (row 4's at 430 to 454 ps) and are left to
+the balance, which delays early groups only.
+
+What was not run
+----------------
+
+TO_FILL
