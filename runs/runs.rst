@@ -274,6 +274,29 @@ that decided something.
      - 0 router markers
      - 4,895
      - ``closure.rst``
+   * - T10
+     - f8a14c3 (``SB_DEPTH`` 39)
+     - lsu_tile
+     - detailed route (14 threads), GDS, threshold ECO, slew ECO, whole sign-off: SIGNOFF
+       FAIL on setup at the entries' clock-gate enables
+     - -25.2 (final report after the threshold ECO); sign-off -25.6
+     - not read
+     - +4.6 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 4,904
+     - ``rebuild_39_entries.rst``
+   * - T11
+     - 05e6031 (T10's routed database)
+     - lsu_tile
+     - clock-gate ECO (32 gates to LVT or SLVT), slew ECO, whole sign-off: SIGNOFF PASS
+     - +12.5 (final report and sign-off)
+     - 0.0
+     - +2.8 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 4,904
+     - ``rebuild_39_entries.rst``
    * - P14
      - 9c2d10b (T6 views)
      - tourmalet_lsu
@@ -440,6 +463,18 @@ that decided something.
      - 9 Rect Only markers left by the router; drc fails
      - 7,457.7 (top cells only)
      - ``closure.rst``
+   * - P29
+     - 3f5debc (T10's views in its tree step, T11's from its global route)
+     - tourmalet_lsu
+     - global route, then detailed routing; not finished at the time of writing
+     - -5.8 placed; -45.5 after the tree's repair (clock-gate enables)
+     - not read
+     - +15.0 after the tree's repair (2,873 hold buffers)
+     - 0 after 13 extra iterations (one net over a tile, between two long-wire
+       repeaters of a west feed)
+     - not run
+     - not read
+     - ``rebuild_39_entries.rst``
    * - R1
      - edd46e1
      - both
