@@ -155,7 +155,61 @@ P29 is the top on the 39-entry tile, with three changes to the top's flow:
 - Each tile row's registers west of the tiles get a clock tree of their own, fed beside
   their tap (commit 3f5debc).
 
-TOP_STATUS
+P29 is ``make signoff``'s top job (``make handoff``), started at 19:09 beside T10's
+sign-off run. Its floorplan and placement ran again on the routed tile's abstract, whose
+implant obstructions differ from the placed tile's (0.337 to 77.693 um against 1.057 to
+77.513 um), so the early start of the top on the placed tile saved nothing. Its tree step
+(19:29 to 20:40) read T10's views; its global route (from 20:40) and later steps read
+T11's, whose slow view gives an insertion delay 6 ps shorter. The top's die stays at
+182.898 x 672.570 um (123,012 um2, goal at most 128,000), with channels of 5.67 um.
+
+.. list-table:: P29 to its global route
+   :header-rows: 1
+
+   * - figure
+     - P28
+     - P29
+   * - setup after placement's repair (flow, ps)
+     - not read here
+     - -5.8
+   * - long-wire repeaters from the tree step
+     - 3 (one inside row 3's tree)
+     - 1 (on a west feed)
+   * - setup after the tree's repair (flow, ps)
+     - not read here
+     - -45.5, 125 endpoints (91 of them bank write-data registers, 3 clock-gate enables)
+   * - hold buffers in the tree's repair
+     - not read here
+     - 2,873 (4,488 endpoints under the margin first)
+   * - global-route overflow
+     - 0
+     - 0, after 13 extra iterations for one net over tile 5 (between two repeaters of
+       a west feed)
+   * - setup after the global route's repair (flow, ps)
+     - +0.7
+     - -11.3, 2 endpoints (a drain head's clock-gate enable), then -22.8 after the
+       balance's delay buffers
+   * - hold buffers in the global route's repair
+     - 450
+     - 348
+   * - clock balance on the global route
+     - 10 delay buffers for 9 groups
+     - 112 delay buffers for 54 groups (row 4's west group 125.7 ps early)
+   * - tile clock pins at SS on the global route's parasitics (ps)
+     - 260.6 to 265.1 (4.5 apart)
+     - 257.3 to 289.8 (32.5 apart): tiles 0 to 3 at 286.4 to 289.8, tiles 4 to 7 at
+       257.3 to 278.2
+
+The tile clock pins no longer agree, which breaks the clock target of 10 ps between
+them. Every tap drives the same kind of loads (the tile's pin, the row's band buffer, a
+BUFx12f west feed, and at taps 0 and 7 the register files' delay buffers), so the loads
+do not explain a 25 ps step between the south and north halves. P28's trunk had twice
+the default width, and P29's trunk has the default width with double spacing, which
+about doubles its wire resistance; how the trunk's halves differ in length was not read.
+The trunk needs balancing again for the default width before the next top run.
+
+Detailed routing started at 21:26 (14 threads, about 24 GB at 9 minutes). It had not
+ended when this record was written, and nothing after it has run.
 
 The bump array and the straps
 -----------------------------
@@ -237,4 +291,18 @@ the balance, which delays early groups only.
 What was not run
 ----------------
 
-TO_FILL
+- Sign-off and every project check at the top on the 39-entry design: flat timing and
+  clock skew across the hierarchy, SLVT share, the floorplan check, IR drop across the
+  hierarchy at 1.25 times power from the new bump array, scan shift, four-state reset,
+  BIST on the final netlist and the shipped SDC's check.
+- A clean measure of detailed routing at 14 threads: T10's and P29's ran beside other
+  work.
+- The same flavour swap for the top's clock gates was tried on copies of P29's tree-step
+  database (placement parasitics). Three drain-head gates went to SLVT, which brought
+  their enables from -29.5, -19.6 and -15.0 ps to -5.9, +1.1 and +30.9 ps, but the same
+  head registers then capture 15 to 20 ps earlier on the arbitration loop (their worst
+  setup went from -18.9 to -40.9 ps), and the top's worst (-45.9 ps, a bank's write-data
+  register) stayed. It is not in the flow. In that session ``swapMaster`` dropped the
+  estimated parasitics of the gate's nets until the next estimate, so slacks read right
+  after a swap were optimistic by up to 90 ps. The tile's ECO reads SPEF parasitics, which
+  stay, so it is not affected.

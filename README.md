@@ -26,16 +26,17 @@ Closed:
 
 Open:
 
-- The top is not signed off on the 39-entry tile. Run P29 (the top on T10's views, with the
-  default-width trunk rule, the bumps on one 50 um array and the west clock trees) was in its
-  global route or detailed routing when these figures were written; no top figure below
-  comes from it. The last signed-off pair, tile T7 and top P26, had 38 entries and the
-  bumps at twice the allowed density; `runs/history.rst` and `runs/closure.rst` keep their
-  figures.
-- P29's tree was built against T10's tile views, and its later steps read T11's, whose
-  insertion delay is 6 ps shorter. A run of the top from its tree on T11's views is the next
-  step, after the top's own clock-gate enables (which missed setup by 45.5 ps after P29's
-  tree) get the same flavour swap as the tile's.
+- The top is not signed off on the 39-entry tile. Run P29 (the top with the default-width
+  trunk rule, the bumps on one 50 um array, the added M7 straps and the west clock trees)
+  was in detailed routing when these figures were written; no top sign-off figure comes
+  from it. The last signed-off pair, tile T7 and top P26, had 38 entries and the bumps at twice
+  the allowed density; `runs/history.rst` and `runs/closure.rst` keep their figures.
+- On P29's global route the tile clock pins are 32.5 ps apart (P28: 4.5 ps, target 10 ps):
+  the south half's pins arrive about 25 ps after the north half's, on a trunk that now has
+  the default width; the cause was not read further. P29's tree
+  step also read T10's tile views, and its later steps T11's, whose insertion delay is 6 ps
+  shorter. The next top run starts from its tree on T11's views, with the trunk balanced
+  again (`runs/rebuild_39_entries.rst`).
 - Whole-block IR drop with the new bump array is estimated only (OpenROAD's analysis on
   P29's placed database): VDD 8.27 mV and VSS 7.98 mV at the top at 1x power with the
   added M7 straps, against 10.96 and 10.57 mV without them.
