@@ -655,5 +655,11 @@ foreach entry $::top_clock_sram_pins {
   puts "top_clock_post: $inst_name/$pin_name clocked at [format %.0f [::top_clock_arrival $iterm]] ps"
 }
 
+# Keep the repairs off the trunk and the row buffers
+# On run P29 the setup repair below swapped the trunk's entry, root and northern repeater,
+# three of its northern buffers and row 5's buffers to SLVT and left the rest LVT, and the
+# northern tiles' clock pins then came up to 32 ps before the southern ones.
+set_dont_touch [get_cells {clk_trunk_* clk_band_*}]
+
 # Repair timing against the built tree
 source [file join [file dirname [info script]] post_cts.tcl]

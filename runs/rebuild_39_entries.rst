@@ -203,10 +203,15 @@ T11's, whose slow view gives an insertion delay 6 ps shorter. The top's die stay
 The tile clock pins no longer agree, which breaks the clock target of 10 ps between
 them. Every tap drives the same kind of loads (the tile's pin, the row's band buffer, a
 BUFx12f west feed, and at taps 0 and 7 the register files' delay buffers), so the loads
-do not explain a 25 ps step between the south and north halves. P28's trunk had twice
-the default width, and P29's trunk has the default width with double spacing, which
-about doubles its wire resistance; how the trunk's halves differ in length was not read.
-The trunk needs balancing again for the default width before the next top run.
+do not explain a 25 ps step between the south and north halves. The trunk's cells do:
+in P29's tree-step database (``4_cts.odb``) the tree's setup repair had swapped the
+trunk's entry, root and northern repeater, three of its northern buffers (``clk_trunk_0_1``,
+``clk_trunk_1_2``, ``clk_trunk_2_5``) and row 5's band buffers to SLVT, and left every
+southern one LVT. On the global route the northern repeater's output came 7.4 ps before
+the southern one's, the northern first level 15.9 ps before, and the northern taps 10 to
+30 ps before the southern ones. The top's post-tree script now keeps every repair off the
+trunk and the row buffers (``set_dont_touch`` before the tree's repair); no run has used
+it.
 
 Detailed routing started at 21:26 (14 threads, about 24 GB at 9 minutes). It had not
 ended when this record was written, and nothing after it has run.
