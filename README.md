@@ -32,8 +32,9 @@ Open:
   from it. The last signed-off pair, tile T7 and top P26, had 38 entries and the bumps at twice
   the allowed density; `runs/history.rst` and `runs/closure.rst` keep their figures.
 - On P29's global route the tile clock pins are 32.5 ps apart (P28: 4.5 ps, target 10 ps):
-  the south half's pins arrive about 25 ps after the north half's, on a trunk that now has
-  the default width; the cause was not read further. P29's tree
+  the tree's setup repair had swapped the trunk's northern half to SLVT and left the
+  southern half LVT. The post-tree script now keeps the repairs off the trunk (no run has
+  used it yet). P29's tree
   step also read T10's tile views, and its later steps T11's, whose insertion delay is 6 ps
   shorter. The next top run starts from its tree on T11's views, with the trunk balanced
   again (`runs/rebuild_39_entries.rst`).
