@@ -36,8 +36,8 @@ Open:
   southern half LVT. The post-tree script now keeps the repairs off the trunk (no run has
   used it yet). P29's tree
   step also read T10's tile views, and its later steps T11's, whose insertion delay is 6 ps
-  shorter. The next top run starts from its tree on T11's views, with the trunk balanced
-  again (`runs/rebuild_39_entries.rst`).
+  shorter. The next top run starts from its tree on T11's views, with that fix
+  (`runs/rebuild_39_entries.rst`).
 - Whole-block IR drop with the new bump array is estimated only (OpenROAD's analysis on
   P29's placed database): VDD 8.27 mV and VSS 7.98 mV at the top at 1x power with the
   added M7 straps, against 10.96 and 10.57 mV without them.
