@@ -213,8 +213,9 @@ the southern one's, the northern first level 15.9 ps before, and the northern ta
 trunk and the row buffers (``set_dont_touch`` before the tree's repair); no run has used
 it.
 
-Detailed routing started at 21:26 (14 threads, about 24 GB at 9 minutes). It had not
-ended when this record was written, and nothing after it has run.
+Detailed routing started at 21:26 (14 threads, 27 GB at 40 minutes). Its first iteration
+ended with 23,814 markers, and its second was running at 22:07, when this record was
+written. Nothing after it has run.
 
 The bump array and the straps
 -----------------------------
