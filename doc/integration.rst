@@ -10,10 +10,12 @@ APB configuration bus and the test controller on its south edge. These notes
 tell you what you need to place, connect, time and test it on the chip. The
 behaviour at the ports is specified in Tourmalet-LSU interface.
 
-Every figure below comes from the signed-off layouts, tile run T7 and top run
-P26, unless it names another run. The register file has only a typical
-timing and power view, so every figure that rests on it is marked as an
-estimate.
+The tile's figures below come from its signed-off layout, run T11, whose
+store buffer has 39 entries. The top's figures come from run P26, which was
+built on 38-entry tiles and an earlier bump array, until the top is signed
+off on the 39-entry design. Every figure names its run. The register file has
+only a typical timing and power view, so every figure that rests on it is
+marked as an estimate.
 
 
 Hand-off views
@@ -49,9 +51,9 @@ levels off.
        ``make signoff`` after sign-off
    * - IR maps
      - Static drop per rail under the power-virus workload, from the first
-       sign-off runs (tile T6, top P19) and from the signed-off ones (tile
-       T7, top P26), in the repository's figures. ``make signoff`` draws them
-       again from its own runs
+       sign-off runs (tile T6, top P19) and from the runs signed off with
+       38-entry tiles (tile T7, top P26), in the repository's figures.
+       ``make signoff`` draws them again from its own runs
 
 The project's SDC counts the port budgets from the register clock pin nearest
 the mean clock arrival, which the sign-off tool's helper finds on the extracted
@@ -99,22 +101,22 @@ Outline and placement
 
    * - Figure
      - ``tourmalet_lsu`` (P26)
-     - ``lsu_tile`` (T7)
+     - ``lsu_tile`` (T11)
    * - Outline (DEF ``DIEAREA``, LEF ``SIZE``)
      - 182.682 x 672.57 um, long side north-south
-     - 116.424 x 78.57 um, long side east-west
+     - 116.64 x 78.57 um, long side east-west
    * - Die area
      - 122,866 um2
-     - 9,147.4 um2
+     - 9,164.4 um2
    * - Core area
      - 119,190 um2
-     - 8,730.9 um2
+     - 8,747.4 um2
    * - Signal routing layers
      - M1 to M7
-     - M1 to M6
+     - M2 to M6
    * - LEF obstructions
      - M1 to M9 from y = 0 to 670.433 um, over the full width
-     - M1 to M6 from y = 1.057 to 77.585 um, over the full width
+     - M1 to M6 from y = 0.337 to 77.693 um, over the full width
    * - Supply pins
      - M9
      - M6
@@ -123,7 +125,7 @@ The abstract obstructs every metal layer over the block, and M8 and M9 carry
 the block's power straps, so route nothing over it. Place it in R0 so that its
 west edge faces the array's memory columns.
 
-Inside the block the eight tiles stand on the west side in R0 at x = 9.72 um,
+In P26 the eight tiles stand on the west side of the block in R0 at x = 9.72 um,
 tile ``k`` at y = 2.16 + 84.24k um, with 5.67 um channels between them. The
 sixteen register files stand on the east side in R0 at x = 172.152 um. The two
 macros of bank ``k`` are beside tile ``k``, at y = 6.48 + 84.24k and
@@ -166,15 +168,15 @@ pins.
      -
      -
 
-``VDD`` and ``VSS`` are the block's M9 straps, which run north-south from
-y = 2.151 to 670.419 um. Each strap is 1.6 um wide, each rail's straps stand
-8 um apart, and the rails alternate 4 um apart: 22 VDD straps centred from
-x = 8.16 to 176.16 um and 23 VSS straps from x = 4.16 to 180.16 um.
+``VDD`` and ``VSS`` are the block's M9 straps. In P26 they run north-south
+from y = 2.151 to 670.419 um. Each strap is 1.6 um wide, each rail's straps
+stand 8 um apart, and the rails alternate 4 um apart: 22 VDD straps centred
+from x = 8.16 to 176.16 um and 23 VSS straps from x = 4.16 to 180.16 um.
 
-The tile has 212 pins on its west edge and 183 on its east edge, all on M4,
-and its supply pins are M6 straps that run east-west. Its east edge carries
-``clk``, ``rst_n``, the scan ports and the bank-side ports. You need this only
-to read the top's netlist and SPEF.
+The tile has 212 pins on its west edge and 183 on its east edge, all on M4
+(T11), and its supply pins are M6 straps that run east-west. Its east edge
+carries ``clk``, ``rst_n``, the scan ports and the bank-side ports. You need
+this only to read the top's netlist and SPEF.
 
 
 Clocks
@@ -215,11 +217,12 @@ plus the block's mean insertion delay:
      - 92.7
      - 116.6
      - P26
-   * - Mean insertion inside a tile, from its ``clk`` pin
-     - 265.4
-     - 176.0
-     - 208.4
-     - T7
+   * - Mean insertion inside a tile, from its ``clk`` pin, as the tile's
+       timing views give it
+     - 258.6
+     - 172.5
+     - 203.8
+     - T11
    * - Clock spread over every register of the block, the tiles' included
        (limit 100)
      - 97.3
@@ -229,12 +232,12 @@ plus the block's mean insertion delay:
 
 The spread counts each register file at its clock arrival plus the planned
 50 ps lead, because the register files are clocked about 50 ps ahead of their
-bank registers. Without that allowance it is 121.4 ps at SS and 109.1 ps at
-FF. The register files' clock arrivals rest on their typical-only view, so
-these two spreads are estimates.
+bank registers. Without that allowance P26's spread is 121.4 ps at SS and
+109.1 ps at FF. The register files' clock arrivals rest on their typical-only
+view, so these two spreads are estimates.
 
 The Liberty views also carry the ``clk`` pin's ``min_clock_tree_path`` and
-``max_clock_tree_path``. In the FF view they read 316.5 and 427.8 ps (rise)
+``max_clock_tree_path``. In P26's FF view they read 316.5 and 427.8 ps (rise)
 and in the TT view 380.7 and 490.4 ps, but in the SS view the minimum
 (481.6 ps) is larger than the maximum (305.0 ps), one of the defects of P26's
 top views listed above; with the tiles' own trees counted the SS pair is 481.6
@@ -252,12 +255,13 @@ of the APB handshake. The bench's reset tests hold each reset low for exactly
 Each reset is released through the block's own synchronisers, so you don't
 need to release it in step with either clock.
 
-In ``func`` the block's SDC bounds each reset pin to its synchronisers with a
-maximum delay of 1.176 ns, one ``clk`` period (``set_max_delay
--ignore_clock_latency``), and removes the hold check from the pins. This
-bound covers only the wires inside the block. In ``shift`` both resets are
-held high. Tourmalet-LSU interface, section Resets, gives what each reset
-clears and the first cycle in which each port takes a request.
+In ``func`` the block's SDC bounds both reset pins to their synchronisers with
+a maximum delay of 1.176 ns (``set_max_delay 1176 -ignore_clock_latency``),
+which is one ``clk`` period, for ``presetn`` as well as ``rst_n``. It also
+removes the hold check from both pins. This bound covers only the wires inside
+the block. In ``shift`` the SDC holds both resets high. Tourmalet-LSU
+interface, section Resets, gives what each reset clears and the first cycle in
+which each port takes a request.
 
 
 Timing budgets at the ports
@@ -342,7 +346,7 @@ paths between the pins and their registers:
 
 - At the inputs, add hold uncertainty on the block's ``clk`` pin of at least
   5% of the FF insertion, 18.4 ps, and setup uncertainty of at least 5% of the
-  SS insertion, 27.3 ps (estimates from the mean insertion, not measured).
+  SS insertion, 27.3 ps (estimates from P26's mean insertion, not measured).
   Registers in the tiles are clocked later than the mean and need more.
 - At the outputs, derate the block's clock-to-output arcs as you derate your
   own cells, 5% late at SS and 5% early at FF.
@@ -355,9 +359,10 @@ Power
 
 The block has two supply nets, ``VDD`` and ``VSS``. Sign-off's power check runs
 the power-virus workload (``+test=virus``, 5,033 ns, 4,280 ``clk`` cycles) on
-P26's final netlist with its parasitics at TT (0.70 V, 25 C). Each rail
-carries the whole block's power, since ``VDD`` supplies the current that
-``VSS`` returns:
+each level's final netlist with its parasitics at TT (0.70 V, 25 C). Each rail
+carries the whole power of its level, since ``VDD`` supplies the current that
+``VSS`` returns. The block's total is P26's, which counts each tile at the
+power of the 38-entry tile T7:
 
 .. list-table::
    :header-rows: 1
@@ -366,12 +371,15 @@ carries the whole block's power, since ``VDD`` supplies the current that
    * - Part
      - Power
      - Source
+   * - One tile, on each of its ``VDD`` and ``VSS``
+     - 10.96 mW
+     - T11
    * - The top's own cells
      - 45.9 mW
      - P26
    * - Eight tiles, 10.69 mW each
      - 85.5 mW
-     - T7, each copy at its own run's power
+     - T7, each copy at its own run's power, as P26 counts them
    * - Sixteen register files, about 6.2 mW each
      - 99.7 mW (estimate)
      - P26: 75.7 mW from their typical-only view, plus 1.5 mW added to
@@ -381,7 +389,7 @@ carries the whole block's power, since ``VDD`` supplies the current that
      - P26
 
 That is about 330 mA per rail at the 0.70 V supply on which the IR analysis
-solves the grid (estimate, derived from the power). Power at SS and at FF,
+solves the grid (estimate, derived from P26's power). Power at SS and at FF,
 peak current and dynamic drop are not yet measured.
 
 Bumps
@@ -389,9 +397,10 @@ Bumps
 
 The block's 16 um bump pads stand on one array at 50 um pitch both ways over
 the whole die, the macro column included, on the block's M9 straps. Neighbours
-along a row or a column belong to opposite rails. The centres below are those
-that ``scripts/bump_sources.py`` writes from the top's database into the
-sign-off configuration's feed points (run P29).
+along a row or a column belong to opposite rails, so each rail's own pads
+stand 100 um apart along a row or a column and 71 um apart on the diagonals.
+The centres below are those that ``scripts/bump_sources.py`` writes from the
+top's database into the sign-off configuration's feed points (run P29).
 
 .. list-table::
    :header-rows: 1
@@ -417,9 +426,10 @@ IR drop
 The specification's IR limit is 3% per rail at 1.25 times the power-virus
 power, which is 2.4% at the measured power. Because the drops of the two
 levels add, it is shared as 0.5% inside each tile and 1.9% from the bumps to
-the tile pins and top cells. Each drop is static, counted from the bumps, in
-percent of the 0.70 V supply. The figures rest on the register files' power,
-so they are estimates.
+the tile pins and top cells. Each drop is static, in percent of the 0.70 V
+supply. The tile's drop is counted from its M6 supply pins and the top's from
+the bumps. The top's figures rest on the register files' power, so they are
+estimates.
 
 .. list-table::
    :header-rows: 1
@@ -429,11 +439,12 @@ so they are estimates.
      - Limit
      - ``VDD``
      - ``VSS``
-   * - Inside a tile, measured power (T7)
+   * - Inside a tile, measured power (T11)
      - 0.5%
-     - 0.35% (2.42 mV)
-     - 0.33% (2.31 mV)
-   * - Bumps to the tiles and top cells, measured power (P26)
+     - 0.35% (2.47 mV)
+     - 0.41% (2.88 mV)
+   * - Bumps to the tiles and top cells, measured power (P26, earlier
+       bump array)
      - 1.9%
      - 1.32% (9.21 mV)
      - 1.04% (7.28 mV)
@@ -444,17 +455,19 @@ so they are estimates.
      - 1.713% (11.99 mV)
 
 The drop above the bumps, in the package and the chip's bump network, is
-outside this budget. The per-rail maps are in ``doc/figures/ir/final/``.
+outside this budget. The per-rail maps of T7 and P26 are in
+``doc/figures/ir/final/``.
 
 
 Scan and test
 =============
 
-The block has 40 scan chains and 58,523 scan flops. In ``shift`` hold
-``scan_en`` and ``test_mode`` at 1, run both clocks at 100 MHz and hold both
-resets high. Every register but the reset synchronisers is on a chain. The
-chain lengths and polarities below are from the scan shift simulation of P26's
-final netlist, which shifts every chain for 1,873 cycles.
+The block has 40 scan chains. In ``shift`` hold ``scan_en`` and
+``test_mode`` at 1, run both clocks at 100 MHz and hold both resets high.
+Every register but the reset synchronisers is on a chain. The chain lengths
+and polarities below are from the scan shift simulations of T11's and P26's
+final netlists, as marked. P26 held 58,523 scan flops and its simulation
+shifted every chain for 1,873 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -467,16 +480,16 @@ final netlist, which shifts every chain for 1,873 cycles.
    * - ``scan_in[4k+j]``, ``scan_out[4k+j]``
      - ``clk``
      - Chain ``j`` of tile ``k`` (``k`` 0 to 7, ``j`` 0 to 3)
-     - 1,552 flops for ``j`` 0 to 2, 1,553 for ``j`` = 3, which inverts
+     - 1,580 flops, none inverting inside the tile (T11)
    * - ``scan_in[32+i]``, ``scan_out[32+i]``
      - ``clk``
      - Top chain ``i`` (``i`` 0 to 6)
      - 1,253 flops, inverting, for ``i`` = 0, 1, 2, 4 and 5; 1,254 flops,
-       not inverting, for ``i`` = 3 and 6
+       not inverting, for ``i`` = 3 and 6 (P26)
    * - ``scan_in[39]``, ``scan_out[39]``
      - ``pclk``
      - APB chain
-     - 78 flops, not inverting
+     - 78 flops, not inverting (P26)
 
 BIST tests all sixteen macros in parallel. Start it and read its result over
 APB as Tourmalet-LSU interface, section BIST, describes, and run it with the
@@ -504,7 +517,7 @@ states each rule in cycles at the pins.
 - At most 32 loads per column are uncommitted.
 - Every store finds a free slot in the store buffer. With one store per cycle
   and no drain held by contention, this holds when each store is committed at
-  most ``SB_DEPTH`` - 7 = 32 cycles after it is presented.
+  most ``SB_DEPTH`` - 7 = 32 cycles after it is presented (``SB_DEPTH`` is 39).
 - Replays start at the earliest in the cycle after their squash. Reports in
   the two cycles after a squash can still name tags that it covers, and need
   no further squash.
