@@ -112,7 +112,7 @@ Outline and placement
      - 119,190 um2
      - 8,747.4 um2
    * - Signal routing layers
-     - M1 to M7
+     - M2 to M7
      - M2 to M6
    * - LEF obstructions
      - M1 to M9 from y = 0 to 670.433 um, over the full width

@@ -414,7 +414,7 @@ Power
 =====
 
 The tile has M1 and M2 follow-pin rails, M5 and M6 straps, and its supply pins
-on M6. It routes signals on M1 to M6. The top adds M7 straps over the whole
+on M6. It routes signals on M2 to M6. The top adds M7 straps over the whole
 die, which connect to the tile pins and to the macro grids (M5 over the
 macros' M4 pins), and M8 and M9 straps fed from bumps. The bumps of both rails
 stand on one array at 50 um pitch over the whole die, the macro column included,
@@ -423,7 +423,7 @@ own bumps are 71 um apart on the diagonals. The columns stand 50 um apart,
 counted west from the macro column, and the 14 rows are centred on the die
 (from y = 11.3 um), which gives 56 bumps, 28 of each rail. Each bump is a 16 um
 pad, and the IR analysis feeds each rail at
-the M9 strap points under each pad. The top routes signals on M1 to M7.
+the M9 strap points under each pad. The top routes signals on M2 to M7.
 
 The specification's IR limit is 3% per rail at 1.25 times the power-virus
 power. Static drop scales with current, so the limit at the measured power is
@@ -453,6 +453,15 @@ own IR analysis found their causes (``runs/closure.rst``):
   within three strap pitches of each pin edge, found from the placed pins, are at half
   pitch, 22 of each band's 337 M5 tracks, where T7's routed wires fill 15 and 23.
   Measured on T7's database, the bands fall to 1.14 mV on VDD and 1.27 mV on VSS.
+- Register-file column: with the bumps of both rails on one 50 um array, each rail has
+  a bump only every 100 um along the column, and most of the column's drop builds up in
+  the M9 and M7 straps that feed it from north and south. The M7 straps from the
+  register files' pin halo to the east edge are at a quarter of the die's pitch (2.7 um,
+  0.544 um wide), found from the placed register files' west edge. They take about 90 of
+  the 250 M7 tracks east of 165 um. OpenROAD's analysis on run P29's placed database
+  (the flow's layer resistances, sign-off's powers) puts the die's worst drop at 1x power
+  at 8.27 mV on VDD and 7.98 mV on VSS with them, and 10.96 and 10.57 mV without them.
+  These are estimates; sign-off's figures on the routed top replace them.
 - The compare array gets no added straps: on T7 they lowered its box from 1.98 to 1.08
   mV but left the tile's worst where it was, a third of the power there is in clock
   buffers, and its M5 and M6 tracks stay with its fan-in.
