@@ -1,10 +1,10 @@
-Rebuild with 39 store-buffer entries: T10, T11 and P29
-======================================================
+Rebuild with 39 store-buffer entries: T10, T11, P29 and P30
+===========================================================
 
 The store buffer grew from 38 to 39 entries (record Store buffer at the live-load
 bound), and the bumps of both rails moved onto one 50 um array. Both need a new layout
-of both levels. Runs T10, T11 and P29 belong to this rebuild. Times are UTC on
-2026-12-26; every run is at 8 threads, with detailed routing at 14.
+of both levels. Runs T10, T11, P29 and P30 belong to this rebuild. Times are UTC on
+2026-12-26 and 27; every run is at 8 threads, with detailed routing at 14.
 
 Tile T10
 --------
@@ -214,8 +214,8 @@ trunk and the row buffers (``set_dont_touch`` before the tree's repair); no run 
 it.
 
 Detailed routing started at 21:26 (14 threads, 27 GB at 40 minutes). Its first iteration
-ended with 23,814 markers, and its second was running at 22:07, when this record was
-written. Nothing after it has run.
+ended with 23,814 markers. The run ended with the machine's session during its detailed
+routing; P30 replaces it.
 
 The bump array and the straps
 -----------------------------
@@ -294,15 +294,88 @@ gates, 600 to 625 ps), which the tree builder does not balance against the row's
 register tree. The west groups come out early (row 4's at 430 to 454 ps) and are left to
 the balance, which delays early groups only.
 
+Top P30
+-------
+
+P30 is the top from its tree onward on T11's views, with the trunk and row buffers kept
+out of the tree's repairs (commit 865c452). It is ``make top-signoff`` in the working
+build at commit 2684ab4, started at 22:50. Synthesis, floorplan and placement were not run
+again: their input stamps matched P29's, the routed tiles' abstracts of T10 and T11 being
+the same. Times are UTC, 26 to 27 December.
+
+.. list-table:: P29 and P30 from the tree to the global route
+   :header-rows: 1
+
+   * - figure
+     - P29
+     - P30
+   * - tile views read by the tree step
+     - T10's
+     - T11's
+   * - tree step
+     - 19:29 to 20:40
+     - 22:50 to 23:55 (repair 47 min)
+   * - setup before the tree's repair (flow, ps)
+     - not read here
+     - -155.6, a drain head's clock-gate enable
+   * - setup after the tree's repair (flow, ps)
+     - -45.5, 125 endpoints
+     - -5.8, 4 endpoints (bank write-data registers)
+   * - hold buffers in the tree's repair
+     - 2,873
+     - 3,017 (4,616 endpoints under the 15 ps margin first, most of them scan inputs)
+   * - global-route overflow
+     - 0, after 13 extra iterations
+     - 0, after 13 extra iterations
+   * - setup after the global route's repair (flow, ps)
+     - -11.3
+     - +0.4
+   * - hold buffers in the global route's repair
+     - 348
+     - 377
+   * - clock balance on the global route
+     - 112 delay buffers for 54 groups
+     - 129 delay buffers for 106 groups (the west groups of rows 3 and 4, 132 and 137 ps
+       early, 7 each)
+   * - tiles' registers (means of each tile, SS)
+     - 528.8 to 561.4 ps
+     - 569.8 to 576.9 ps
+   * - tile clock pins at SS on the global route's parasitics (ps)
+     - 257.3 to 289.8 (32.5 apart)
+     - 298.3 to 305.3 (7.0 apart)
+   * - setup and hold after the balance (global route's parasitics, ps)
+     - -22.8 and not read
+     - -2.2 and -14.6 (two scan inputs of drain queue 3, left to the routed repair)
+
+The tile clock pins now agree within the 10 ps target on the global route, and the
+tree's repair left 5.8 ps of setup where P29's left 45.5. The setup and hold figures
+after the balance come from a single-thread ``openroad`` session on a copy of P30's
+``5_1_grt.odb`` (the global route's parasitics, the project's SDC).
+
+Detailed routing ran from 00:49 to 02:17 (1 h 25 min in the router, 14 threads, peak
+31.6 GB), with a single-thread timing session and, from 01:29, a CI run at the lowest
+priority beside it, so its time is again no clean measure. Its passes ended with 23,536,
+4,149, 2,979 and 126 markers, and with none after the seventh.
+
+The routed timing ECO (``flow/tourmalet_lsu/route_eco.tcl``, inside the router's session)
+extracted the routed top and read the tiles' registers at 538.3 to 540.6 ps (means by
+tile, SS), within 2.3 ps of each other. Its clock balance then added 154 delay buffers for
+120 groups, 11 to 46 ps early (a port-register driver 46.4 ps, the far registers' driver
+39.2 ps, the register files of banks 0, 6 and 7 11 to 25 ps), and routed their 256 nets
+again: the router's first pass over them took 21 minutes and left 1,444 markers. The
+repairs of slew, setup and hold and their own routing pass follow in the same session.
+This record was written while that ECO was running (03:05); the final report, the
+threshold and setup ECO stages, the views and sign-off come after it.
+
 What was not run
 ----------------
 
-- Sign-off and every project check at the top on the 39-entry design: flat timing and
-  clock skew across the hierarchy, SLVT share, the floorplan check, IR drop across the
-  hierarchy at 1.25 times power from the new bump array, scan shift, four-state reset,
-  BIST on the final netlist and the shipped SDC's check.
-- A clean measure of detailed routing at 14 threads: T10's and P29's ran beside other
-  work.
+- Sign-off and every project check at the top on the 39-entry design (P30 is still
+  running): flat timing and clock skew across the hierarchy, SLVT share, the floorplan
+  check, IR drop across the hierarchy at 1.25 times power from the new bump array, scan
+  shift, four-state reset, BIST on the final netlist and the shipped SDC's check.
+- A clean measure of detailed routing at 14 threads: T10's, P29's and P30's ran beside
+  other work.
 - The same flavour swap for the top's clock gates was tried on copies of P29's tree-step
   database (placement parasitics). Three drain-head gates went to SLVT, which brought
   their enables from -29.5, -19.6 and -15.0 ps to -5.9, +1.1 and +30.9 ps, but the same

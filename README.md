@@ -26,18 +26,15 @@ Closed:
 
 Open:
 
-- The top is not signed off on the 39-entry tile. Run P29 (the top with the default-width
-  trunk rule, the bumps on one 50 um array, the added M7 straps and the west clock trees)
-  was in detailed routing when these figures were written; no top sign-off figure comes
-  from it. The last signed-off pair, tile T7 and top P26, had 38 entries and the bumps at twice
-  the allowed density; `runs/history.rst` and `runs/closure.rst` keep their figures.
-- On P29's global route the tile clock pins are 32.5 ps apart (P28: 4.5 ps, target 10 ps):
-  the tree's setup repair had swapped the trunk's northern half to SLVT and left the
-  southern half LVT. The post-tree script now keeps the repairs off the trunk (no run has
-  used it yet). P29's tree
-  step also read T10's tile views, and its later steps T11's, whose insertion delay is 6 ps
-  shorter. The next top run starts from its tree on T11's views, with that fix
-  (`runs/rebuild_39_entries.rst`).
+- The top is not signed off on the 39-entry tile. Run P30 (the top from its clock tree on
+  T11's views, with the trunk kept out of the tree's repairs) was in its routed timing ECO
+  when these figures were written; no top sign-off figure comes from it yet. The last
+  signed-off pair, tile T7 and top P26, had 38 entries and the bumps at twice the allowed
+  density; `runs/history.rst` and `runs/closure.rst` keep their figures.
+- On P30's routed database (the flow's extraction, SS) the tiles' registers are clocked
+  within 2.3 ps of each other (538.3 to 540.6 ps, means by tile), and on its global route
+  the tile clock pins were 7.0 ps apart (target 10 ps; P29: 32.5 ps). These are the flow's
+  figures, not sign-off's (`runs/rebuild_39_entries.rst`).
 - Whole-block IR drop with the new bump array is estimated only (OpenROAD's analysis on
   P29's placed database): VDD 8.27 mV and VSS 7.98 mV at the top at 1x power with the
   added M7 straps, against 10.96 and 10.57 mV without them.
@@ -64,9 +61,9 @@ Open:
 | tile utilisation | 56% | 56.1% routed | floorplan check on T11 | met |
 | tile die area | at most 9,550 um2 | 9,164.4 um2 | T11 | met |
 | tile cells | about 24,000 | 25,921 at synthesis | T10 | met |
-| top sign-off and every top figure | `SIGNOFF PASS`, flat timing, skew, IR at 1.25 x power, SLVT, scan, reset, BIST on the final netlist | not measured on the 39-entry design | P29 unfinished | open |
-| top die area | at most 128,000 um2 | 123,012 um2 (182.898 x 672.570 um) | P29 floorplan | met at floorplan |
-| channels between tiles | at most 10 um | 5.67 um | P29 floorplan | met at floorplan |
+| top sign-off and every top figure | `SIGNOFF PASS`, flat timing, skew, IR at 1.25 x power, SLVT, scan, reset, BIST on the final netlist | not measured on the 39-entry design | P30 unfinished | open |
+| top die area | at most 128,000 um2 | 123,012 um2 (182.898 x 672.570 um) | P29 and P30 floorplan | met at floorplan |
+| channels between tiles | at most 10 um | 5.67 um | P29 and P30 floorplan | met at floorplan |
 
 ## Open items
 
@@ -101,6 +98,10 @@ check of the placed tile, and the four-state reset check on both RTLs and on a b
 | `make views`, `make` | LEF and slow, fast and typical Liberty of both levels; `make` copies every hand-off view to `build/handoff/` and counts the tiles and register files in the top's GDS |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, the project's own checks and their probes, then the stand-alone SDC of each level, mode and corner, checked against sign-off's slacks |
 | `make reset-check`, `make probes` | the four-state reset check on both RTLs and on a bad input (part of `make ci`); each own check on a bad input made from the build's results, which must fail (`runs/check_probes.rst`) |
+
+`flow/tourmalet_lsu/rename_port_nets.tcl` is an ECO for run P19's routed top, which the flow no
+longer needs, since `flow/scan_repeaters.tcl` now names those nets at placement. It stays outside
+the build and CI, and runs at commit d8cc765.
 
 `build/` holds every result and is never committed. A stage reruns when its inputs' content changes.
 Documents: `doc/specification.rst`, `doc/interface.rst` (ports, registers, every collision),
