@@ -466,13 +466,26 @@ that decided something.
    * - P29
      - 3f5debc (T10's views in its tree step, T11's from its global route)
      - tourmalet_lsu
-     - global route, then detailed routing; not finished at the time of writing
+     - detailed routing, ended with the machine's session
      - -5.8 placed; -45.5 after the tree's repair (clock-gate enables)
      - not read
      - +15.0 after the tree's repair (2,873 hold buffers)
      - 0 after 13 extra iterations (one net over a tile, between two long-wire
        repeaters of a west feed)
      - not run
+     - not read
+     - ``rebuild_39_entries.rst``
+   * - P30
+     - 2684ab4 (T11's views; synthesis, floorplan and placement are P29's)
+     - tourmalet_lsu
+     - routed, in its routed timing ECO at the time of writing
+     - -5.8 after the tree's repair; +0.4 after the global route's repair, -2.2 after its
+       clock balance
+     - not read
+     - +15.0 after the tree's repair (3,017 hold buffers); -14.6 after the global
+       route's balance (two scan inputs)
+     - 0 after 13 extra iterations
+     - 0 after the first detailed routing
      - not read
      - ``rebuild_39_entries.rst``
    * - R1
