@@ -362,10 +362,24 @@ extracted the routed top and read the tiles' registers at 538.3 to 540.6 ps (mea
 tile, SS), within 2.3 ps of each other. Its clock balance then added 154 delay buffers for
 120 groups, 11 to 46 ps early (a port-register driver 46.4 ps, the far registers' driver
 39.2 ps, the register files of banks 0, 6 and 7 11 to 25 ps), and routed their 256 nets
-again: the router's first pass over them took 21 minutes and left 1,444 markers. The
-repairs of slew, setup and hold and their own routing pass follow in the same session.
-This record was written while that ECO was running (03:05); the final report, the
-threshold and setup ECO stages, the views and sign-off come after it.
+again: the router's first pass over them took 21 minutes and left 1,444 markers, and the
+pass ended clean at 03:12 after five more.
+
+On the extraction of the balanced design, before its repairs, the session read setup at
+-91.6 ps and hold at -3.1 ps, with 57 pins over the 320 ps slew limit (the worst 379.7 ps
+at ``_39085_/Y``). The slew repair added 16 buffers and resized 2 cells; the setup repair
+then went from -91.6 ps (148 endpoints, the worst ``u_read_xbar.tile_data[82]``) to +0.2
+ps with 91 cells resized (60 of them to a faster flavour), none added; the hold repair from -3.1 to +5.0 ps with 12 buffers.
+Their 233 nets went to the router again at 03:20, whose first pass took 21 minutes and
+left 3,674 markers; later passes left 285, 196, 7 and none. The ECO's session took 1 h
+50 min in all (6,571 s), and the routed top was written at about 04:07 with no marker
+and no antenna violation. This record was written at 04:20, during the flow's final
+report; the threshold and setup ECO stages, the views, sign-off and the project's checks
+come after it, inside the same ``make top-signoff``.
+
+The balance on the routed design costs two router passes over the whole top after the
+first detailed routing (about 45 minutes each here), which is most of the distance to
+the 5-hour aim for ``make signoff``.
 
 What was not run
 ----------------

@@ -478,7 +478,7 @@ that decided something.
    * - P30
      - 2684ab4 (T11's views; synthesis, floorplan and placement are P29's)
      - tourmalet_lsu
-     - routed, in its routed timing ECO at the time of writing
+     - routed (the routed ECO's passes clean), in the final report at the time of writing
      - -5.8 after the tree's repair; +0.4 after the global route's repair, -2.2 after its
        clock balance
      - not read

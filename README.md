@@ -27,8 +27,9 @@ Closed:
 Open:
 
 - The top is not signed off on the 39-entry tile. Run P30 (the top from its clock tree on
-  T11's views, with the trunk kept out of the tree's repairs) was in its routed timing ECO
-  when these figures were written; no top sign-off figure comes from it yet. The last
+  T11's views, with the trunk kept out of the tree's repairs) was routed, with no marker
+  left, and in the flow's final report when these figures were written; no top sign-off
+  figure comes from it yet. The last
   signed-off pair, tile T7 and top P26, had 38 entries and the bumps at twice the allowed
   density; `runs/history.rst` and `runs/closure.rst` keep their figures.
 - On P30's routed database (the flow's extraction, SS) the tiles' registers are clocked
