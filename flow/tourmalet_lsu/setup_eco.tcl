@@ -118,6 +118,44 @@ puts "setup_eco: $swapped cells swapped to SLVT, $undone swaps undone for hold"
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
 
+# Tie the supply pins of the trunk and row buffers to VDD and VSS
+# The clock step inserts these cells after the power grid's global_connect and then marks
+# them dont_touch (flow/top_clock_post.tcl). The flow's final report connects late cells
+# again, but global_connect passes over dont_touch cells, so on run P30 their 146 supply
+# pins reached this stage on no net, although the cells sit on the rows' rails. No step
+# after this one changes them: the mark is lifted for the connection and set again.
+set untied {}
+foreach inst [$block getInsts] {
+  if {![$inst isDoNotTouch]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend untied $inst
+      break
+    }
+  }
+}
+foreach inst $untied {
+  $inst setDoNotTouch 0
+}
+global_connect
+foreach inst $untied {
+  $inst setDoNotTouch 1
+}
+set open_pins 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_pins
+    }
+  }
+}
+puts "setup_eco: [llength $untied] dont_touch cells tied to the supply nets, $open_pins supply pins left on no net"
+if {$open_pins > 0} {
+  error "setup_eco: $open_pins supply pins are on no net"
+}
+
 # Write the database and the views that the GDS and sign-off read
 orfs_write_db $::env(RESULTS_DIR)/6_final.odb
 write_def $::env(RESULTS_DIR)/6_final.def
