@@ -17,17 +17,17 @@ lsu_tile,wire_length_um,275267
 tourmalet_lsu,bench_load_latency_cycles,8
 tourmalet_lsu,bench_loads_per_cycle,8
 tourmalet_lsu,bench_stores_per_cycle,8
-tourmalet_lsu,cell_area_um2,7470.21
-tourmalet_lsu,core_area_um2,119190
-tourmalet_lsu,die_area_um2,122866
+tourmalet_lsu,cell_area_um2,7504.06
+tourmalet_lsu,core_area_um2,119335
+tourmalet_lsu,die_area_um2,123012
 tourmalet_lsu,excepted_endpoints,428
 tourmalet_lsu,exceptions,11
-tourmalet_lsu,hold_slack_ns,0.005012
+tourmalet_lsu,hold_slack_ns,0.005024
 tourmalet_lsu,load_latency_spread,0
 tourmalet_lsu,max_delays_ns,1.176
 tourmalet_lsu,period_ns,1.176
-tourmalet_lsu,power_mw,231.158
-tourmalet_lsu,setup_slack_ns,0.030223
+tourmalet_lsu,power_mw,234.406
+tourmalet_lsu,setup_slack_ns,0.012636
 tourmalet_lsu,synth_cells,39095
 tourmalet_lsu,timed_endpoints,44882
-tourmalet_lsu,wire_length_um,811441
+tourmalet_lsu,wire_length_um,833055

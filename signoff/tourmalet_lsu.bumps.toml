@@ -1,5 +1,5 @@
 # Bump feed points for the top's IR analysis
-# Written by scripts/bump_sources.py from placed.odb, die 182.898 x 672.570 um.
+# Written by scripts/bump_sources.py from 6_final.odb, die 182.898 x 672.570 um.
 # 56 bumps stand on one 50 um checkerboard, 28 VDD and 28 VSS.
 # Run it again whenever the outline or the grid changes.
 
