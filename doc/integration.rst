@@ -11,11 +11,10 @@ tell you what you need to place, connect, time and test it on the chip. The
 behaviour at the ports is specified in Tourmalet-LSU interface.
 
 The tile's figures below come from its signed-off layout, run T11, whose
-store buffer has 39 entries. The top's figures come from run P26, which was
-built on 38-entry tiles and an earlier bump array, until the top is signed
-off on the 39-entry design. Every figure names its run. The register file has
-only a typical timing and power view, so every figure that rests on it is
-marked as an estimate.
+store buffer has 39 entries. The top's figures come from run P30, built on the
+39-entry tile T11 and the bump array described under Bumps. Every figure names
+its run. The register file has only a typical timing and power view, so every
+figure that rests on it is marked as an estimate.
 
 
 Hand-off views
@@ -51,8 +50,8 @@ levels off.
        ``make signoff`` after sign-off
    * - IR maps
      - Static drop per rail under the power-virus workload, from the first
-       sign-off runs (tile T6, top P19) and from the runs signed off with
-       38-entry tiles (tile T7, top P26), in the repository's figures.
+       sign-off runs (tile T6, top P19) and from the final runs (tile T11,
+       top P30), in the repository's figures.
        ``make signoff`` draws them again from its own runs
 
 The project's SDC counts the port budgets from the register clock pin nearest
@@ -62,34 +61,10 @@ their corner, and so stand alone: they source nothing. The pin differs between S
 and FF, which is why each corner has its own file. ``scripts/check_shipped_sdc.tcl``
 times the final netlist and parasitics with each shipped file and fails unless the
 worst setup and hold slack of every mode and corner, and of each path group, are
-within 1 ps of sign-off's; on T7 and P26 they were equal to the printed 0.001 ps. It is also
-seen to fail with a shipped file whose reference pin was removed. No TT file is
-written. The top's Liberty and LEF views were written from P26 and compared byte
-for byte with those of release run R2, but no check has read them against the layout.
-
-P26's top views, as written by the flow of that run, have three defects, found
-on them afterwards and fixed in ``flow/write_views.tcl`` for every later run:
-
-- Every arc through a tile is about 540 ps off at SS (about 460 ps at FF): the
-  view session read the top's constraints as if no clock tree were built, so
-  each tile's clock pin was clocked at minus the tile's insertion delay as an
-  ideal clock instead of at the tree's arrival. For example, hold at
-  ``col_ld_valid[0]`` reads -229.3 ps in P26's SS view and +313.1 ps when
-  written with the tree's arrival. Arcs from the top's own registers and the
-  ``.latency`` files are not affected. Do not time the chip from P26's top
-  Liberty; the tile's views are correct.
-- The SS view's ``min_clock_tree_path`` (481.6 ps) is above its
-  ``max_clock_tree_path`` (305.0 ps): the timing model picks the latest sink
-  with the tile's own tree counted but writes only the arrival at the tile's
-  clock pin. With the tiles' trees counted the SS pair is 481.6 and 601.2 ps
-  (rise).
-- The LEF's obstructions stop 2.137 um short of the north edge (at y =
-  670.433 um), the top of the highest shape; nothing of the block lies in that
-  strip. The flow now draws them over the whole outline.
-
-Run P28 (not signed off) was the first written with the fixed script: its SS
-view reads ``min_clock_tree_path`` 434.6 ps and ``max_clock_tree_path``
-582.7 ps (rise).
+within 1 ps of sign-off's. On T11 and P30 every slack was equal to sign-off's
+to the printed 0.001 ps. The check is also seen to fail on a shipped file whose
+reference was moved to the clock's source. No TT file is written. The top's Liberty and LEF views were written
+from P30, but no check has read them against the layout.
 
 
 Outline and placement
@@ -100,22 +75,22 @@ Outline and placement
    :widths: 24 38 38
 
    * - Figure
-     - ``tourmalet_lsu`` (P26)
+     - ``tourmalet_lsu`` (P30)
      - ``lsu_tile`` (T11)
    * - Outline (DEF ``DIEAREA``, LEF ``SIZE``)
-     - 182.682 x 672.57 um, long side north-south
+     - 182.898 x 672.57 um, long side north-south
      - 116.64 x 78.57 um, long side east-west
    * - Die area
-     - 122,866 um2
+     - 123,012 um2
      - 9,164.4 um2
    * - Core area
-     - 119,190 um2
+     - 119,335 um2
      - 8,747.4 um2
    * - Signal routing layers
      - M2 to M7
      - M2 to M6
    * - LEF obstructions
-     - M1 to M9 from y = 0 to 670.433 um, over the full width
+     - M1 to M9 from y = 0 to 672.57 um, over the full width
      - M1 to M6 from y = 0.337 to 77.693 um, over the full width
    * - Supply pins
      - M9
@@ -125,9 +100,9 @@ The abstract obstructs every metal layer over the block, and M8 and M9 carry
 the block's power straps, so route nothing over it. Place it in R0 so that its
 west edge faces the array's memory columns.
 
-In P26 the eight tiles stand on the west side of the block in R0 at x = 9.72 um,
+In P30 the eight tiles stand on the west side of the block in R0 at x = 9.72 um,
 tile ``k`` at y = 2.16 + 84.24k um, with 5.67 um channels between them. The
-sixteen register files stand on the east side in R0 at x = 172.152 um. The two
+sixteen register files stand on the east side in R0 at x = 172.368 um. The two
 macros of bank ``k`` are beside tile ``k``, at y = 6.48 + 84.24k and
 41.04 + 84.24k um.
 
@@ -135,7 +110,7 @@ macros of bank ``k`` are beside tile ``k``, at y = 6.48 + 84.24k and
 Pins
 ====
 
-Counted from the PINS section of P26's final DEF. The LEF holds the same 1,739
+Counted from the PINS section of P30's final DEF. The LEF holds the same 1,739
 pins.
 
 .. list-table::
@@ -158,7 +133,7 @@ pins.
      - M5
      - ``scan_en``, ``test_mode``, ``scan_in[39:0]``, ``scan_out[39:0]``,
        ``rst_n``, ``presetn``, ``pclk`` and ``apb_*``, in that order from
-       x = 135.37 to 167.05 um
+       x = 135.61 to 167.29 um
    * - East
      - 1
      - M4
@@ -168,8 +143,8 @@ pins.
      -
      -
 
-``VDD`` and ``VSS`` are the block's M9 straps. In P26 they run north-south
-from y = 2.151 to 670.419 um. Each strap is 1.6 um wide, each rail's straps
+``VDD`` and ``VSS`` are the block's M9 straps. In P30 they run north-south
+from y = 2.151 to 670.419 um. Each strap is 2.0 um wide, each rail's straps
 stand 8 um apart, and the rails alternate 4 um apart: 22 VDD straps centred
 from x = 8.16 to 176.16 um and 23 VSS straps from x = 4.16 to 180.16 um.
 
@@ -202,21 +177,21 @@ plus the block's mean insertion delay:
      - Run
    * - Mean insertion, ``clk`` pin to the top's own registers, as the
        timing views give it (``*.latency`` written beside them)
-     - 545.7
-     - 368.2
-     - 433.5
-     - P26
+     - 503.5
+     - 321.3
+     - 387.8
+     - P30
    * - Clock latency to the top's own registers as sign-off reports it,
        with a BUFx2_ASAP7_75t_R driving the pin
-     - 560.9
-     - 375.3
-     - 443.4
-     - P26
+     - 518.8
+     - 328.5
+     - 397.8
+     - P30
    * - Clock latency to the ``pclk`` registers as sign-off reports it
-     - 160.1
-     - 92.7
-     - 116.6
-     - P26
+     - 162.9
+     - 94.0
+     - 118.5
+     - P30
    * - Mean insertion inside a tile, from its ``clk`` pin, as the tile's
        timing views give it
      - 258.6
@@ -225,23 +200,21 @@ plus the block's mean insertion delay:
      - T11
    * - Clock spread over every register of the block, the tiles' included
        (limit 100)
-     - 97.3
-     - 91.3
+     - 89.8
+     - 80.9
      - not measured
-     - P26
+     - P30 with T11
 
 The spread counts each register file at its clock arrival plus the planned
 50 ps lead, because the register files are clocked about 50 ps ahead of their
-bank registers. Without that allowance P26's spread is 121.4 ps at SS and
-109.1 ps at FF. The register files' clock arrivals rest on their typical-only
-view, so these two spreads are estimates.
+bank registers. Without that allowance P30's spread is 130.9 ps at SS and
+115.7 ps at FF. The register files' clock arrivals rest on their
+typical-only view, so these two spreads are estimates.
 
 The Liberty views also carry the ``clk`` pin's ``min_clock_tree_path`` and
-``max_clock_tree_path``. In P26's FF view they read 316.5 and 427.8 ps (rise)
-and in the TT view 380.7 and 490.4 ps, but in the SS view the minimum
-(481.6 ps) is larger than the maximum (305.0 ps), one of the defects of P26's
-top views listed above; with the tiles' own trees counted the SS pair is 481.6
-and 601.2 ps. Take the SS insertion from the table above.
+``max_clock_tree_path``, with the tiles' own trees counted. In P30's SS view
+they read 426.4 and 563.8 ps (rise), in the FF view 268.0 and 382.8 ps and in
+the TT view 326.1 and 443.8 ps.
 
 
 Resets
@@ -316,9 +289,9 @@ drives every input from a BUFx2_ASAP7_75t_R and loads every output as below.
 
 ``col_rd_*`` and ``ctl_mis_*`` leave from registers in the tiles and cross only
 top wiring. ``ctl_cmt_*`` and ``ctl_sq_*`` are registered beside their pins.
-P26 meets these budgets with setup +30.2 ps at SS (worst port path +35.8 ps)
-and hold +5.0 ps at FF in sign-off, and with setup +16.9 ps and hold +3.1 ps
-in flat timing across the hierarchy.
+P30 meets these budgets with setup +12.6 ps at SS (worst port path +31.2 ps)
+and hold +5.0 ps at FF in sign-off's timing, and with setup +12.5 ps and hold
++5.0 ps in flat timing across the hierarchy with the tiles of T11.
 
 
 On-chip variation in the timing views
@@ -345,8 +318,8 @@ add what the views leave out, 5% of the block's clock insertion and of its
 paths between the pins and their registers:
 
 - At the inputs, add hold uncertainty on the block's ``clk`` pin of at least
-  5% of the FF insertion, 18.4 ps, and setup uncertainty of at least 5% of the
-  SS insertion, 27.3 ps (estimates from P26's mean insertion, not measured).
+  5% of the FF insertion, 16.1 ps, and setup uncertainty of at least 5% of the
+  SS insertion, 25.2 ps (estimates from P30's mean insertion, not measured).
   Registers in the tiles are clocked later than the mean and need more.
 - At the outputs, derate the block's clock-to-output arcs as you derate your
   own cells, 5% late at SS and 5% early at FF.
@@ -361,8 +334,7 @@ The block has two supply nets, ``VDD`` and ``VSS``. Sign-off's power check runs
 the power-virus workload (``+test=virus``, 5,033 ns, 4,280 ``clk`` cycles) on
 each level's final netlist with its parasitics at TT (0.70 V, 25 C). Each rail
 carries the whole power of its level, since ``VDD`` supplies the current that
-``VSS`` returns. The block's total is P26's, which counts each tile at the
-power of the 38-entry tile T7:
+``VSS`` returns.
 
 .. list-table::
    :header-rows: 1
@@ -375,21 +347,21 @@ power of the 38-entry tile T7:
      - 10.96 mW
      - T11
    * - The top's own cells
-     - 45.9 mW
-     - P26
-   * - Eight tiles, 10.69 mW each
-     - 85.5 mW
-     - T7, each copy at its own run's power, as P26 counts them
+     - 47.0 mW
+     - P30
+   * - Eight tiles
+     - 87.7 mW
+     - T11, each copy at its own run's power, as P30 counts them
    * - Sixteen register files, about 6.2 mW each
      - 99.7 mW (estimate)
-     - P26: 75.7 mW from their typical-only view, plus 1.5 mW added to
+     - P30: 75.7 mW from their typical-only view, plus 1.5 mW added to
        each as the specification's estimate
    * - Whole block, on each of ``VDD`` and ``VSS``
-     - 231.2 mW
-     - P26
+     - 234.4 mW
+     - P30
 
-That is about 330 mA per rail at the 0.70 V supply on which the IR analysis
-solves the grid (estimate, derived from P26's power). Power at SS and at FF,
+That is about 335 mA per rail at the 0.70 V supply on which the IR analysis
+solves the grid (estimate, derived from P30's power). Power at SS and at FF,
 peak current and dynamic drop are not yet measured.
 
 Bumps
@@ -400,7 +372,7 @@ the whole die, the macro column included, on the block's M9 straps. Neighbours
 along a row or a column belong to opposite rails, so each rail's own pads
 stand 100 um apart along a row or a column and 71 um apart on the diagonals.
 The centres below are those that ``scripts/bump_sources.py`` writes from the
-top's database into the sign-off configuration's feed points (run P29).
+top's database into the sign-off configuration's feed points (run P30).
 
 .. list-table::
    :header-rows: 1
@@ -443,19 +415,20 @@ estimates.
      - 0.5%
      - 0.35% (2.47 mV)
      - 0.41% (2.88 mV)
-   * - Bumps to the tiles and top cells, measured power (P26, earlier
-       bump array)
+   * - Bumps to the tiles and top cells, measured power (P30)
      - 1.9%
-     - 1.32% (9.21 mV)
-     - 1.04% (7.28 mV)
+     - 1.18% (8.23 mV)
+     - 1.15% (8.04 mV)
    * - Whole block, 1.25 times the power (``scripts/ir_hierarchy.py`` on
-       P26 and T7)
+       P30 and T11)
      - 3%
-     - 2.077% (14.54 mV)
-     - 1.713% (11.99 mV)
+     - 1.91% (13.37 mV)
+     - 1.95% (13.66 mV)
 
 The drop above the bumps, in the package and the chip's bump network, is
-outside this budget. The per-rail maps of T7 and P26 are in
+outside this budget. The top's worst drop on each rail is in the register-file
+column on the east edge, at bank 2's second register file on ``VDD`` and at
+bank 5's on ``VSS``. The per-rail maps of T11 and P30 are in
 ``doc/figures/ir/final/``.
 
 
@@ -465,9 +438,9 @@ Scan and test
 The block has 40 scan chains. In ``shift`` hold ``scan_en`` and
 ``test_mode`` at 1, run both clocks at 100 MHz and hold both resets high.
 Every register but the reset synchronisers is on a chain. The chain lengths
-and polarities below are from the scan shift simulations of T11's and P26's
-final netlists, as marked. P26 held 58,523 scan flops and its simulation
-shifted every chain for 1,873 cycles.
+and polarities below are from the scan shift simulation of P30's final
+netlist, with the tiles of T11. P30 held 59,411 scan flops and its simulation
+shifted every chain for 1,900 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -480,20 +453,20 @@ shifted every chain for 1,873 cycles.
    * - ``scan_in[4k+j]``, ``scan_out[4k+j]``
      - ``clk``
      - Chain ``j`` of tile ``k`` (``k`` 0 to 7, ``j`` 0 to 3)
-     - 1,580 flops, none inverting inside the tile (T11)
+     - 1,580 flops, not inverting at the block's pins (P30)
    * - ``scan_in[32+i]``, ``scan_out[32+i]``
      - ``clk``
      - Top chain ``i`` (``i`` 0 to 6)
      - 1,253 flops, inverting, for ``i`` = 0, 1, 2, 4 and 5; 1,254 flops,
-       not inverting, for ``i`` = 3 and 6 (P26)
+       not inverting, for ``i`` = 3 and 6 (P30)
    * - ``scan_in[39]``, ``scan_out[39]``
      - ``pclk``
      - APB chain
-     - 78 flops, not inverting (P26)
+     - 78 flops, not inverting (P30)
 
 BIST tests all sixteen macros in parallel. Start it and read its result over
 APB as Tourmalet-LSU interface, section BIST, describes, and run it with the
-array idle, because it overwrites the macros. It passes on P26's final
+array idle, because it overwrites the macros. It passes on P30's final
 netlist, and flags every macro when the bench plants a stuck-at bit in each.
 
 

@@ -429,9 +429,9 @@ The specification's IR limit is 3% per rail at 1.25 times the power-virus
 power. Static drop scales with current, so the limit at the measured power is
 3% / 1.25 = 2.4%. It is shared as 0.5% inside the tile and 1.9% from the bumps
 to the tile pins and top cells, because the drops of the two levels add. The
-tile's own drop is about 0.1 to 0.2% (estimate), while the macro column alone
-costs the top about 1.8% with one feed point per bump (estimate, 24 mW over a
-50 x 560 um column). Each macro is taken at 1.5 mW, an estimate, which is about
+tile's own drop is 0.35% on VDD and 0.41% on VSS (run T11), while the macro
+column alone costs the top about 1.8% with one feed point per bump (estimate,
+24 mW over a 50 x 560 um column). Each macro is taken at 1.5 mW, an estimate, which is about
 5 W/mm2 over its 281 um2.
 
 The compare array was the expected hot spot, and its straps compete with its M5 and
@@ -458,10 +458,12 @@ own IR analysis found their causes (``runs/closure.rst``):
   the M9 and M7 straps that feed it from north and south. The M7 straps from the
   register files' pin halo to the east edge are at a quarter of the die's pitch (2.7 um,
   0.544 um wide), found from the placed register files' west edge. They take about 90 of
-  the 250 M7 tracks east of 165 um. OpenROAD's analysis on run P29's placed database
-  (the flow's layer resistances, sign-off's powers) puts the die's worst drop at 1x power
-  at 8.27 mV on VDD and 7.98 mV on VSS with them, and 10.96 and 10.57 mV without them.
-  These are estimates; sign-off's figures on the routed top replace them.
+  the 250 M7 tracks east of 165 um. On the signed-off top, run P30, the die's worst drop
+  at the measured power is still in this column: 8.23 mV (1.18%) on VDD at bank 2's
+  second register file and 8.04 mV (1.15%) on VSS at bank 5's, against the 1.9% share.
+  With the tile's own drop added, at 1.25 times the power, the whole block reaches
+  1.91% on VDD and 1.95% on VSS, within the 3% limit (``scripts/ir_hierarchy.py`` on
+  P30 and T11).
 - The compare array gets no added straps: on T7 they lowered its box from 1.98 to 1.08
   mV but left the tile's worst where it was, a third of the power there is in clock
   buffers, and its M5 and M6 tracks stay with its fan-in.

@@ -373,9 +373,90 @@ ps with 91 cells resized (60 of them to a faster flavour), none added; the hold 
 Their 233 nets went to the router again at 03:20, whose first pass took 21 minutes and
 left 3,674 markers; later passes left 285, 196, 7 and none. The ECO's session took 1 h
 50 min in all (6,571 s), and the routed top was written at about 04:07 with no marker
-and no antenna violation. This record was written at 04:20, during the flow's final
-report; the threshold and setup ECO stages, the views, sign-off and the project's checks
-come after it, inside the same ``make top-signoff``.
+and no antenna violation. The flow's final report followed, then the threshold ECO
+(``flow/vt_eco.tcl``, 12 rounds, 574 cells to SLVT) and the GDS, and the routed database
+was written at 04:20. The machine's session ended during the setup ECO stage.
+
+P30's last stages and sign-off
+------------------------------
+
+``make top-signoff THREADS=8`` was started again at 05:26 on 27 December in a new checkout
+of commit d53686e. Every stamp up to the route matched, so it began at the
+setup ECO stage (``flow/tourmalet_lsu/setup_eco.tcl``): in 12 rounds it swapped 106 cells
+to SLVT, took setup from +3.96 to +12.64 ps and left hold at +5.02 ps, and undid no swap.
+The views, the hand-off copy and the GDS count followed, and the bump feed points were
+written again from the final database: the same 56 bumps and 189 points per rail.
+
+The first sign-off run (05:45 to 06:43) failed two checks::
+
+    FAIL  grid         6 of 7 items passed, 306 s
+            fail pins: 146 supply pins are on no net of their kind (global_connect ties cells that were added late): clk_trunk_entry/VDD, clk_trunk_entry/VSS, clk_trunk_repeater_0/VDD, clk_trunk_repeater_0/VSS, clk_trunk_1_0/VDD and 141 more
+    ERROR ir           0 of 1 items passed, 701 s
+            error run: the current of clk_trunk_entry, clk_trunk_repeater_0, clk_trunk_1_0 and 70 more cannot be counted, since their supply pins are on no supply net
+    SIGNOFF FAIL tourmalet_lsu (not signed off): 28 passed; failed: grid, ir; not applicable: antenna, rebuilt, faults, record
+
+The 73 cells are the clock trunk and row buffers. The clock step inserts them after the
+power grid's ``global_connect`` and, since commit 865c452, marks them dont_touch; the
+``global_connect`` in the flow's final report passes over dont_touch cells. A
+single-thread ``openroad`` session on the final database counted 146 supply pins on no
+net, all on dont_touch cells, and none after the mark was lifted and ``global_connect``
+run. The cells stand on the rows' rails, so the layout itself was complete. Commit
+2929f44 makes the setup ECO stage tie them (lifting the mark and setting it again) and
+stop if any supply pin is left on no net. Only that stage ran again (06:43 to 07:03):
+the same 106 swaps and slacks, and 73 cells tied with no supply pin left.
+
+The second sign-off run (07:03 to 08:04, 8 threads) passed::
+
+    SIGNOFF PASS tourmalet_lsu: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. list-table:: P30's sign-off run and the project's checks
+   :header-rows: 1
+
+   * - figure
+     - P30 (tiles of T11)
+   * - setup at SS
+     - +12.6 ps, a drain head's bank register to the clock-gate enable ``_66171_/ENA``
+   * - hold at FF
+     - +5.0 ps, into a drain queue's scan input
+   * - port skew, ``clk``, SS, TT and FF (limit 58.8 ps)
+     - 27.7, 15.8 and 11.8 ps, 0 of 158 port registers over
+   * - clock slew (limit 60 ps)
+     - 57.5 ps
+   * - power, power-virus run, TT
+     - 234.4 mW (each tile at T11's 10.96 mW, register files estimated)
+   * - IR drop from the bumps, measured power (limit 1.9%)
+     - VDD 1.18% (8.23 mV), VSS 1.15% (8.04 mV), both at register files
+   * - frozen against the routed database
+     - 106 cells resized, none added, moved or removed, no net rerouted
+   * - gate simulation
+     - 24 of 24, BIST on the final netlist included
+   * - DRC, LVS, router markers
+     - pass, pass (metal traced to pins), 0
+   * - die area, placed cells
+     - 123,012 um2, 50,361
+   * - flat timing (``scripts/flat_timing.tcl``)
+     - setup +12.5 ps, hold +5.0 ps, clock spread 89.8 ps at SS and 80.9 ps at FF
+       (130.9 and 115.7 ps without the register files' planned lead)
+   * - IR drop of the whole block at 1.25 times power (``scripts/ir_hierarchy.py``)
+     - VDD 1.911% (13.37 mV), VSS 1.951% (13.66 mV), limit 3%
+   * - SLVT share (``scripts/slvt_share.py``)
+     - tile 3.45%, top 4.02%, limit 25%
+   * - floorplan check on sign-off's final database
+     - 18 of 18, channels 5.67 um
+   * - scan shift (``scripts/scan_shift.py``)
+     - 40 chains, 59,411 flops, lengths 78 to 1,580, 1,900 shift cycles, pass
+   * - four-state reset
+     - both RTLs and the top's final netlist pass
+   * - shipped SDC (``scripts/check_shipped_sdc.tcl``)
+     - both levels equal to sign-off's slacks to the printed 0.001 ps, and the check
+       fails on the probe's file
+   * - probes (``scripts/probe_checks.py``)
+     - every probed check fails on its bad input made from this build's results
+
+The setup at sign-off and flat agree within 0.1 ps, and the hold at sign-off and flat
+are both +5.0 ps, so T11's +2.8 ps port-budget hold is not what limits the block. The
+whole-block IR figure adds the top's worst drop anywhere (the register-file column) to
+the tile's worst; at the tiles' own pins it is 1.61% on VDD and 1.37% on VSS.
 
 The balance on the routed design costs two router passes over the whole top after the
 first detailed routing (about 45 minutes each here), which is most of the distance to
@@ -384,10 +465,7 @@ the 5-hour aim for ``make signoff``.
 What was not run
 ----------------
 
-- Sign-off and every project check at the top on the 39-entry design (P30 is still
-  running): flat timing and clock skew across the hierarchy, SLVT share, the floorplan
-  check, IR drop across the hierarchy at 1.25 times power from the new bump array, scan
-  shift, four-state reset, BIST on the final netlist and the shipped SDC's check.
+- ``make signoff`` from a clean checkout on the 39-entry design (release 1.0).
 - A clean measure of detailed routing at 14 threads: T10's, P29's and P30's ran beside
   other work.
 - The same flavour swap for the top's clock gates was tried on copies of P29's tree-step

@@ -476,17 +476,17 @@ that decided something.
      - not read
      - ``rebuild_39_entries.rst``
    * - P30
-     - 2684ab4 (T11's views; synthesis, floorplan and placement are P29's)
+     - 2684ab4 (T11's views; synthesis, floorplan and placement are P29's) to the
+       route; setup ECO stage and sign-off at 2929f44
      - tourmalet_lsu
-     - routed (the routed ECO's passes clean), in the final report at the time of writing
-     - -5.8 after the tree's repair; +0.4 after the global route's repair, -2.2 after its
-       clock balance
-     - not read
-     - +15.0 after the tree's repair (3,017 hold buffers); -14.6 after the global
-       route's balance (two scan inputs)
+     - tree to GDS, setup ECO stage (106 cells to SLVT), full sign-off run (SIGNOFF PASS,
+       30 checks; the first run failed grid and ir on 146 untied supply pins)
+     - +12.6 signed off (SS)
+     - 0
+     - +5.0 signed off (FF)
      - 0 after 13 extra iterations
-     - 0 after the first detailed routing
-     - not read
+     - 0 (detailed route), drc passes
+     - 7,504.1 (top cells only)
      - ``rebuild_39_entries.rst``
    * - R1
      - edd46e1

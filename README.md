@@ -9,37 +9,30 @@ macros each, with the request and read crossbars, the drain switch, APB and a Ma
 
 <img src="doc/figures/tourmalet_lsu_routed.png" alt="tourmalet_lsu after detailed routing" width="150">
 
-Run P25's final routing picture (38-entry tiles), west to the left: eight tiles behind the
-column-port buffers, the top logic, and the 16 register files on the east edge. The routed
-39-entry tile (runs T10 and T11, which differ only in cell flavours) is in
+Run P30's final routing picture, west to the left: eight tiles behind the column-port buffers,
+the top logic, and the 16 register files on the east edge. The routed tile (run T11) is in
 `doc/figures/lsu_tile_routed.png`.
 
 ## State
 
-The figures below are of commit 23c0c38's design and flow unless a row names another run.
+The figures below are of commit 2929f44's design and flow (tile T11, top P30) unless a row names
+another run. The run records are `runs/rebuild_39_entries.rst` and `runs/runs.rst`.
 
 Closed:
 
 - Tile T11 (39 store-buffer entries) gives `SIGNOFF PASS`, 28 checks with the locked limits
-  compared, and its scan-shift, four-state reset and floorplan checks pass
-  (`runs/rebuild_39_entries.rst`).
+  compared, and its scan-shift, four-state reset and floorplan checks pass.
+- Top P30, built on T11, gives `SIGNOFF PASS`, 30 checks with the locked limits compared. Every
+  project check passes on it: flat timing and clock spread across the hierarchy, SLVT share,
+  floorplan and channels, IR drop across the hierarchy at 1.25 times power from the bump array,
+  scan shift, four-state reset on the RTL and the final netlist, the shipped SDC of both levels,
+  and the probes of each own check. BIST passes in sign-off's simulation of the final netlist.
 
 Open:
 
-- The top is not signed off on the 39-entry tile. Run P30 (the top from its clock tree on
-  T11's views, with the trunk kept out of the tree's repairs) was routed, with no marker
-  left, and in the flow's final report when these figures were written; no top sign-off
-  figure comes from it yet. The last
-  signed-off pair, tile T7 and top P26, had 38 entries and the bumps at twice the allowed
-  density; `runs/history.rst` and `runs/closure.rst` keep their figures.
-- On P30's routed database (the flow's extraction, SS) the tiles' registers are clocked
-  within 2.3 ps of each other (538.3 to 540.6 ps, means by tile), and on its global route
-  the tile clock pins were 7.0 ps apart (target 10 ps; P29: 32.5 ps). These are the flow's
-  figures, not sign-off's (`runs/rebuild_39_entries.rst`).
-- Whole-block IR drop with the new bump array is estimated only (OpenROAD's analysis on
-  P29's placed database): VDD 8.27 mV and VSS 7.98 mV at the top at 1x power with the
-  added M7 straps, against 10.96 and 10.57 mV without them.
-- Release 1.0 and its `make signoff` run are not made.
+- Release 1.0, a `make signoff` from a clean checkout, is not run on this design. Its run time is
+  not known: P30 was built in pieces over two sessions, and its detailed routing and routed ECO
+  alone took about 3 h 15 min at 14 threads beside other work.
 
 ## Targets and results
 
@@ -62,23 +55,38 @@ Open:
 | tile utilisation | 56% | 56.1% routed | floorplan check on T11 | met |
 | tile die area | at most 9,550 um2 | 9,164.4 um2 | T11 | met |
 | tile cells | about 24,000 | 25,921 at synthesis | T10 | met |
-| top sign-off and every top figure | `SIGNOFF PASS`, flat timing, skew, IR at 1.25 x power, SLVT, scan, reset, BIST on the final netlist | not measured on the 39-entry design | P30 unfinished | open |
-| top die area | at most 128,000 um2 | 123,012 um2 (182.898 x 672.570 um) | P29 and P30 floorplan | met at floorplan |
-| channels between tiles | at most 10 um | 5.67 um | P29 and P30 floorplan | met at floorplan |
+| top sign-off | `SIGNOFF PASS` | PASS, 30 checks | P30 (2929f44) | met |
+| top setup and hold, SS and FF, both modes | 0 ps | setup +12.6 ps (a drain head's clock-gate enable), hold +5.0 ps | P30 | met |
+| top clock slew and port skew | 60 ps; 58.8 ps | 57.5 ps; 27.7 ps at SS, 0 of 158 port registers over | P30 | met |
+| flat timing across the hierarchy | 0 ps | setup +12.5 ps, hold +5.0 ps | `scripts/flat_timing.tcl` on P30 and T11 | met |
+| clock spread across the hierarchy | 100 ps | 89.8 ps at SS, 80.9 ps at FF (register files counted at their arrival plus the planned 50 ps lead; 130.9 and 115.7 ps without it) | `scripts/flat_timing.tcl` on P30 and T11 | met |
+| top gate simulation | every run on both netlists, four starts | 24 of 24, BIST included | P30 | met |
+| top DRC and LVS | no error beyond a stock block's | pass (metal traced to pins) | P30 | met |
+| top IR drop, bumps to tiles and top cells | 1.9% at measured power | VDD 1.18% (8.23 mV), VSS 1.15% (8.04 mV), both in the register-file column | P30 | met |
+| IR drop of the whole block | 3% per rail at 1.25 x power | VDD 1.91% (13.37 mV), VSS 1.95% (13.66 mV) | `scripts/ir_hierarchy.py` on P30 and T11 | met |
+| top power, power-virus run | | 234.4 mW with its tiles (register files estimated) | P30 | measured |
+| SLVT share | at most 25% per level | tile 3.45%, top 4.02% | `scripts/slvt_share.py` on T11 and P30 | met |
+| top scan chains and shift | every register but the reset synchronisers on a chain, every chain shifts | 40 chains, 59,411 flops with the tiles', shift passes | floorplan check and `scripts/scan_shift.py` on P30 | met |
+| top four-state reset | no control output unknown | RTL and final netlist pass | `scripts/reset_four_state.py` on P30 | met |
+| shipped SDC | every mode and corner within 1 ps of sign-off | both levels equal to sign-off to the printed 0.001 ps | `scripts/check_shipped_sdc.tcl` on T11 and P30 | met |
+| top die area | at most 128,000 um2 | 123,012 um2 (182.898 x 672.570 um) | P30 | met |
+| channels between tiles | at most 10 um | 5.67 um | floorplan check on P30 | met |
+| top cells | 78,000 planned, at most 117,000 | 35,779 without buffers and ties, 50,361 placed | P30 sign-off | met |
 
 ## Open items
 
-- The top's sign-off on the 39-entry tile (above), and with it flat timing and clock skew
-  across the hierarchy, IR drop at 1.25 times power from the new bump array, and the BIST,
-  scan and reset checks on the top's final netlist.
-- T11's hold margin (+2.8 ps at FF) is under the 4 to 6 ps by which flat timing has read a
-  tile's hold worse than the tile alone.
-- Run time: the tile's detailed routing took 1 h 48 min at 14 threads beside other work, so
-  `make signoff` has no clean time yet; the 5-hour aim is not shown.
+- Release 1.0: `make signoff` from a clean checkout is not run on the 39-entry design, so the
+  5-hour aim is not shown. The clock balance on the routed top costs two router passes over
+  the whole top after its first detailed routing, about 45 minutes each on P30.
+- Margins are small. The top's setup is +12.6 ps at sign-off and +12.5 ps flat, the hold +5.0
+  ps, and the clock spread across the hierarchy 89.8 ps against 100 ps. The top's clock slew is
+  57.5 ps against 60 ps.
 - The timing views carry no on-chip-variation derate (see `doc/integration.rst`). The
   reset check's random inputs ignore the interface's rules, and the flat-timing probe runs
   the tile alone. Two top and four tile mutants survive, answered by reading the RTL
   (`runs/mutants.rst`).
+- The register files have a typical-only timing and power view, so the top's power and IR
+  figures, and every path that touches a register file, are estimates.
 
 ## Building and testing
 
