@@ -31,7 +31,7 @@ Closed:
 Open:
 
 - Release 1.0, a `make signoff` from a clean checkout, is not run on this design. Its run time is
-  not known: P30 was built in pieces over two sessions, and its detailed routing and routed ECO
+  not known: P30 was built in several invocations of `make`, and its detailed routing and routed ECO
   alone took about 3 h 15 min at 14 threads beside other work.
 
 ## Targets and results
