@@ -63,8 +63,9 @@ times the final netlist and parasitics with each shipped file and fails unless t
 worst setup and hold slack of every mode and corner, and of each path group, are
 within 1 ps of sign-off's. On T11 and P30 every slack was equal to sign-off's
 to the printed 0.001 ps. The check is also seen to fail on a shipped file whose
-reference was moved to the clock's source. No TT file is written. The top's Liberty and LEF views were written
-from P30, but no check has read them against the layout.
+reference was moved to the clock's source. No TT file is written. The top's
+Liberty and LEF views were written from P30, but no check has read them
+against the layout.
 
 
 Outline and placement
