@@ -34,6 +34,8 @@ FLOORPLAN_INPUTS = $(LSU_ROOT)/flow/floorplan.py $(LSU_ROOT)/flow/scan_swap.tcl
 # Content stamps
 # Each stage depends on a stamp of its inputs, which is rewritten only when their
 # content changes. A fresh checkout then reruns no stage whose inputs it left unchanged.
+# The top's placement times the tiles by their Liberty views, so its stamp follows them
+# as well as the tile's abstract.
 STAMP = python3 $(LSU_ROOT)/flow/stamp.py
 .PHONY: stamps
 stamps:
@@ -54,8 +56,9 @@ $(TOP)/synth.stamp: stamps
 $(TOP)/floorplan.stamp: stamps $(TILE)/lsu_tile.lef
 	@$(STAMP) $@ $(FLOORPLAN_INPUTS) $(LSU_ROOT)/flow/tourmalet_lsu/pdn.tcl $(LSU_ROOT)/flow/tourmalet_lsu/pdn_hotspots.tcl $(LSU_ROOT)/flow/tourmalet_lsu/config.mk \
 	  $(LSU_ROOT)/constraints/tourmalet_lsu.sdc $(TILE)/lsu_tile.lef
-$(TOP)/place.stamp: stamps
-	@$(STAMP) $@ $(LSU_ROOT)/flow/report_place.tcl $(LSU_ROOT)/flow/scan_stitch.tcl $(LSU_ROOT)/flow/scan_repeaters.tcl $(LSU_ROOT)/flow/tourmalet_lsu/place_repair.tcl $(LSU_ROOT)/flow/tourmalet_lsu/repair_design.tcl $(LSU_ROOT)/flow/tourmalet_lsu/config.mk
+$(TOP)/place.stamp: stamps $(TILE)/lsu_tile.lef
+	@$(STAMP) $@ $(LSU_ROOT)/flow/report_place.tcl $(LSU_ROOT)/flow/scan_stitch.tcl $(LSU_ROOT)/flow/scan_repeaters.tcl $(LSU_ROOT)/flow/tourmalet_lsu/place_repair.tcl $(LSU_ROOT)/flow/tourmalet_lsu/repair_design.tcl $(LSU_ROOT)/flow/tourmalet_lsu/config.mk \
+	  $(TILE)/lsu_tile_slow.lib $(TILE)/lsu_tile_fast.lib
 $(TOP)/final.stamp: stamps
 	@$(STAMP) $@ $(LSU_ROOT)/flow/tourmalet_lsu/setup_eco.tcl $(TILE)/$(call RESULTS,lsu_tile)/6_final.gds
 $(TOP)/route.stamp: stamps $(TILE)/lsu_tile.lef
