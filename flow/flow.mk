@@ -63,7 +63,7 @@ $(TOP)/final.stamp: stamps
 	@$(STAMP) $@ $(LSU_ROOT)/flow/tourmalet_lsu/setup_eco.tcl $(TILE)/$(call RESULTS,lsu_tile)/6_final.gds
 $(TOP)/route.stamp: stamps $(TILE)/lsu_tile.lef
 	@$(STAMP) $@ $(LSU_ROOT)/flow/top_clock.tcl $(LSU_ROOT)/flow/top_clock_post.tcl $(LSU_ROOT)/flow/tourmalet_lsu/tree_buffers.tcl $(LSU_ROOT)/flow/post_cts.tcl \
-	  $(LSU_ROOT)/flow/tourmalet_lsu/route.mk $(LSU_ROOT)/flow/tourmalet_lsu/repair_design.tcl $(LSU_ROOT)/flow/tourmalet_lsu/grt_repair.tcl $(LSU_ROOT)/flow/tourmalet_lsu/grt_clock.tcl $(LSU_ROOT)/flow/tourmalet_lsu/route_eco.tcl $(LSU_ROOT)/flow/tourmalet_lsu/clock_eco.tcl $(LSU_ROOT)/flow/vt_eco.tcl \
+	  $(LSU_ROOT)/flow/tourmalet_lsu/route.mk $(LSU_ROOT)/flow/tourmalet_lsu/repair_design.tcl $(LSU_ROOT)/flow/tourmalet_lsu/grt_repair.tcl $(LSU_ROOT)/flow/tourmalet_lsu/grt_clock.tcl $(LSU_ROOT)/flow/tourmalet_lsu/route_eco.tcl $(LSU_ROOT)/flow/tourmalet_lsu/clock_eco.tcl $(LSU_ROOT)/flow/tourmalet_lsu/clock_slew.tcl $(LSU_ROOT)/flow/vt_eco.tcl \
 	  $(LSU_ROOT)/flow/tourmalet_lsu/final_report.tcl $(TILE)/lsu_tile_slow.lib $(TILE)/lsu_tile_fast.lib $(TILE)/lsu_tile_slow.latency
 
 .PHONY: tile-synth tile-floorplan tile-place tile-route tile-views top-synth top-floorplan top-place top-route top-views

@@ -592,6 +592,78 @@ dict for {inst_name pin_names} $macros {
 }
 estimate_parasitics -placement
 
+# Registers of a small clock gate over the slew target, behind buffers among them
+# The gate drives its registers itself over whatever wire the placement leaves between
+# them, and sign-off holds every clock pin to 60 ps at TT. A small gate's registers whose
+# clock pin is over the tree's slew target at SS (clock_slew.tcl), on the placement's
+# parasitics, are grouped by place (40 um), and each group gets a BUFx12f at its centre,
+# fed by the gate. A stronger gate alone does not serve: a drain queue's head registers
+# 44 um from their gate stay near 53 ps at TT on the placement's parasitics with the
+# strongest gate. Returns the number of buffers.
+source [file join [file dirname [info script]] tourmalet_lsu clock_slew.tcl]
+proc ::top_clock_gate_split {gate target} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set net [[$gate findITerm GCLK] getNet]
+  set over {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(BUF|HB|INV|ICG)} [$master getName]]} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    if {[::clock_slew::pin_slew $pin] > $target} {
+      set box [$inst getBBox]
+      lappend over [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  set groups {}
+  foreach point $over {
+    lassign $point iterm x y
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex [lindex $groups $index] 0] first first_x first_y
+      if {abs($x - $first_x) + abs($y - $first_y) <= 40 * $dbu} {
+        lset groups $index [concat [lindex $groups $index] [list $point]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $point]
+    }
+  }
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  foreach group $groups {
+    set x 0
+    set y 0
+    foreach point $group {
+      set x [expr {$x + [lindex $point 1]}]
+      set y [expr {$y + [lindex $point 2]}]
+    }
+    set name clk_gate_far_$::top_clock_gate_far_index
+    incr ::top_clock_gate_far_index
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation [expr {int($x / [llength $group])}] [expr {int($y / [llength $group])}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm Y] connect $output
+    foreach point $group {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  return [llength $groups]
+}
+set ::top_clock_gate_far_index 0
+
 # Join the small clock gates one gate delay ahead of the registers around them
 # The target is the mean arrival of the tree's registers within 40 um of the gate, so
 # that its own registers are clocked with their neighbours and its enable sees the
@@ -617,21 +689,36 @@ foreach inst_name $::top_clock_gate_pins {
     error "top_clock_post: no tree register within 40 um of $inst_name"
   }
   set target [::top_clock_mean $near]
-  set gate_leaves [::top_clock_leaves [[$gate findITerm GCLK] getNet]]
   set gate_delay 45.0
   set input [$gate findITerm CLK]
-  for {set round 0} {$round < 4} {incr round} {
-    set net [::top_clock_nearest $net_points [expr {$target - $gate_delay}] $x $y]
-    if {[$input getNet] != "NULL"} {
-      $input disconnect
+  set split 0
+  for {set pass 0} {$pass < 2} {incr pass} {
+    set gate_leaves [::top_clock_leaves [[$gate findITerm GCLK] getNet]]
+    for {set round 0} {$round < 4} {incr round} {
+      set net [::top_clock_nearest $net_points [expr {$target - $gate_delay}] $x $y]
+      if {[$input getNet] != "NULL"} {
+        $input disconnect
+      }
+      $input connect $net
+      estimate_parasitics -placement
+      set arrival [::top_clock_mean $gate_leaves]
+      if {abs($arrival - $target) < 10.0} {
+        break
+      }
+      set gate_delay [expr {$arrival - [::top_clock_arrival $input]}]
     }
-    $input connect $net
-    estimate_parasitics -placement
-    set arrival [::top_clock_mean $gate_leaves]
-    if {abs($arrival - $target) < 10.0} {
-      break
+    # registers over the slew target go behind buffers among them, and the gate is
+    # joined again
+    if {$pass == 0} {
+      set split [::top_clock_gate_split $gate [::clock_slew_target tree]]
+      if {$split == 0} {
+        break
+      }
+      estimate_parasitics -placement
     }
-    set gate_delay [expr {$arrival - [::top_clock_arrival $input]}]
+  }
+  if {$split > 0} {
+    lappend gate_summary "$inst_name: $split buffers for registers over the slew target"
   }
   lappend gate_summary "$inst_name: registers near [format %.0f $target] ps, gate [format %.0f [::top_clock_arrival $input]] ps, its registers [format %.0f $arrival] ps"
 }
@@ -654,6 +741,12 @@ foreach entry $::top_clock_sram_pins {
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
   puts "top_clock_post: $inst_name/$pin_name clocked at [format %.0f [::top_clock_arrival $iterm]] ps"
 }
+
+# Hold the register clock pins' slew
+# The repair (clock_slew.tcl) strengthens the driver of each register clock pin still
+# over the tree's target at SS on the placement's parasitics, the register files'
+# drivers among them; the legaliser in post_cts.tcl places the larger cells.
+::clock_slew_repair [::clock_slew_target tree] {estimate_parasitics -placement}
 
 # Keep the repairs off the trunk and the row buffers
 # On run P29 the setup repair below swapped the trunk's entry, root and northern repeater,

@@ -33,6 +33,28 @@ foreach inst $locked {
 check_placement -verbose
 global_route -end_incremental
 
+# Hold the register clock pins' slew on the global route (clock_slew.tcl)
+# The balance's delay buffers drive the registers of a leaf driver that also feeds
+# other clock cells. The larger cells are placed with every other cell locked, and their
+# nets routed again.
+source [file join [file dirname [info script]] clock_slew.tcl]
+estimate_parasitics -global_routing
+global_route -start_incremental
+set resized [::clock_slew_repair [::clock_slew_target grt] {estimate_parasitics -global_routing}]
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $resized [$inst getName]] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_route -end_incremental
+
 # The guides that detailed routing reads come from the database; the file is written
 # again for the record.
 write_guides $::env(RESULTS_DIR)/route.guide

@@ -143,9 +143,14 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
-# Repair slew and capacitance, then setup, then hold
+# Hold the register clock pins' slew (clock_slew.tcl), then repair slew and
+# capacitance, then setup, then hold
+# A driver's new master keeps its net's extracted parasitics; its nets are routed again
+# with the repairs' changes.
 set before [::route_eco_cells]
 global_route -start_incremental
+source [file join [file dirname [info script]] clock_slew.tcl]
+::clock_slew_repair [::clock_slew_target route] ""
 set_dont_use $::env(DONT_USE_CELLS)
 # In run P21 four pins that this repair left under the 320 ps limit read 342 ps at SS
 # in sign-off, so slew and capacitance keep a margin.
