@@ -12,8 +12,10 @@ behaviour at the ports is specified in Tourmalet-LSU interface.
 
 The tile's figures below come from its signed-off layout, run T11, whose
 store buffer has 39 entries. The top's figures come from run P30, built on the
-39-entry tile T11 and the bump array described under Bumps. Every figure names
-its run. The register file has only a typical timing and power view, so every
+39-entry tile T11 and the bump array described under Bumps. P30 is not what the
+flow builds from a clean checkout, which places the top differently and has not
+been signed off on the current flow (Tourmalet-LSU README, State), so a clean
+build's views and figures differ from these. Every figure names its run. The register file has only a typical timing and power view, so every
 figure that rests on it is marked as an estimate.
 
 
@@ -21,8 +23,8 @@ Hand-off views
 ==============
 
 ``make`` builds every view and copies it to ``build/handoff/``, one folder per
-level. ``make signoff`` builds them from a clean checkout and signs both
-levels off.
+level. ``make signoff`` builds them from a clean checkout and runs sign-off on both
+levels; the top's sign-off from a clean checkout is open.
 
 .. list-table::
    :header-rows: 1

@@ -297,6 +297,18 @@ that decided something.
      - 0 (sign-off drc)
      - 4,904
      - ``rebuild_39_entries.rst``
+   * - T12
+     - e4c5f58
+     - lsu_tile
+     - ``make tile-views`` from an empty build: the clock-gate ECO's 32 swapped gates and its
+       report's figures equal T11's; sign-off not run
+     - +12.48 (final report)
+     - not read
+     - +2.91 (final report)
+     - not read
+     - not read
+     - not read
+     - ``clock_slew_tt.rst``
    * - P14
      - 9c2d10b (T6 views)
      - tourmalet_lsu
@@ -488,6 +500,18 @@ that decided something.
      - 0 (detailed route), drc passes
      - 7,504.1 (top cells only)
      - ``rebuild_39_entries.rst``
+   * - P31
+     - placement of e4c5f58's flow on T12's views, from an empty build; the tree onward at
+       faaae1e
+     - tourmalet_lsu
+     - tree and global route (0 overflow); detailed routing started, not finished in this record
+     - +0.06 (global route)
+     - 0
+     - +15.0 (global route, the repair's margin)
+     - 0
+     - not run
+     - not read
+     - ``clock_slew_tt.rst``
    * - R1
      - edd46e1
      - both

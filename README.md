@@ -15,26 +15,47 @@ the top logic, and the 16 register files on the east edge. The routed tile (run 
 
 ## State
 
-The figures below are of commit 2929f44's design and flow (tile T11, top P30) unless a row names
-another run. The run records are `runs/rebuild_39_entries.rst` and `runs/runs.rst`.
+A clean checkout's `make signoff` does not sign the top off. On commit e4c5f58 it failed
+sign-off's clock slew at TT in both modes: 80.087 ps (limit 60 ps) at
+`u_drain_switch.g_queue[5].u_queue.head_stamp[4]`, 5 of 8,859 clock pins over. Top P30, which
+passed, was not a clean build: it kept a placement made on tile T10's views, while a clean build
+places the top on T11's, and the two sign-off results differ (`runs/clock_slew_tt.rst`).
+
+The flow since commit faaae1e splits a small clock gate's far registers at the tree and strengthens
+the drivers of clock pins over a slew target at the tree, the global route and the routed ECO. Its
+top, run P31 on a clean build's tile and placement, has been read to its global route (setup +0.06 ps
+in the flow, no overflow); its detailed routing, routed ECO and sign-off have not finished, so the
+top's sign-off on the current flow is open. On P31's global route the worst register clock pin
+reads 45.9 ps at TT (a register file's clock pin; every flip-flop at most 40 ps), where the tree of
+e4c5f58 reads 72.1 ps on the same placement.
+
+The figures below are of tile T11 and top P30 (commit 2929f44's design and flow) unless a row names
+another run. The run records are `runs/clock_slew_tt.rst`, `runs/rebuild_39_entries.rst` and
+`runs/runs.rst`.
 
 Closed:
 
 - Tile T11 (39 store-buffer entries) gives `SIGNOFF PASS`, 28 checks with the locked limits
-  compared, and its scan-shift, four-state reset and floorplan checks pass.
-- Top P30, built on T11, gives `SIGNOFF PASS`, 30 checks with the locked limits compared. Every
-  project check passes on it: flat timing and clock spread across the hierarchy, SLVT share,
-  floorplan and channels, IR drop across the hierarchy at 1.25 times power from the bump array,
-  scan shift, four-state reset on the RTL and the final netlist, the shipped SDC of both levels,
-  and the probes of each own check. BIST passes in sign-off's simulation of the final netlist.
+  compared, and its scan-shift, four-state reset and floorplan checks pass. A clean build of the
+  tile here gave T11's clock-gate ECO figures again (32 gates swapped, setup +12.48 ps, hold
+  +2.91 ps in the flow's report); its sign-off run was not repeated.
 
 Open:
 
-- Release 1.0, a `make signoff` from a clean checkout, is not run on this design. Its run time is
-  not known: P30 was built in several invocations of `make`, and its detailed routing and routed ECO
-  alone took about 3 h 15 min at 14 threads beside other work.
+- The top's sign-off from a clean checkout: the clock slew miss above, on e4c5f58. Top P30 gave
+  `SIGNOFF PASS`, 30 checks with the locked limits compared, and every project check passed on it
+  (flat timing and clock spread across the hierarchy, SLVT share, floorplan and channels, IR drop
+  across the hierarchy, scan shift, four-state reset, the shipped SDC of both levels, the probes),
+  but P30 is not what the flow builds from a clean checkout.
+- Release 1.0, a `make signoff` from a clean checkout that passes, is not shown. One invocation
+  takes longer than a working session here: on P31's build the tile to its views took 1 h 47 min,
+  the top to its placement 14 min, its tree step 55 min and its global route 31 min, and P30's
+  detailed routing and routed ECO took about 3 h 15 min.
 
 ## Targets and results
+
+The top's rows give P30's figures. Of the clean build of e4c5f58, only the failing items of its
+sign-off report are known here, and they are the two clock slew items above.
 
 | target | specification | measured | run (commit) | state |
 |---|---|---|---|---|
@@ -55,9 +76,9 @@ Open:
 | tile utilisation | 56% | 56.1% routed | floorplan check on T11 | met |
 | tile die area | at most 9,550 um2 | 9,164.4 um2 | T11 | met |
 | tile cells | about 24,000 | 25,921 at synthesis | T10 | met |
-| top sign-off | `SIGNOFF PASS` | PASS, 30 checks | P30 (2929f44) | met |
+| top sign-off | `SIGNOFF PASS` | PASS, 30 checks on P30; FAIL on a clean build of e4c5f58 (clock slew at TT) | P30 (2929f44); clean build of e4c5f58 | open |
 | top setup and hold, SS and FF, both modes | 0 ps | setup +12.6 ps (a drain head's clock-gate enable), hold +5.0 ps | P30 | met |
-| top clock slew and port skew | 60 ps; 58.8 ps | 57.5 ps; 27.7 ps at SS, 0 of 158 port registers over | P30 | met |
+| top clock slew and port skew | 60 ps; 58.8 ps | P30: 57.5 ps; 27.7 ps at SS, 0 of 158 port registers over. Clean build of e4c5f58: 80.087 ps at TT, 5 of 8,859 pins over | P30; clean build of e4c5f58 | miss on the clean build |
 | flat timing across the hierarchy | 0 ps | setup +12.5 ps, hold +5.0 ps | `scripts/flat_timing.tcl` on P30 and T11 | met |
 | clock spread across the hierarchy | 100 ps | 89.8 ps at SS, 80.9 ps at FF (register files counted at their arrival plus the planned 50 ps lead; 130.9 and 115.7 ps without it) | `scripts/flat_timing.tcl` on P30 and T11 | met |
 | top gate simulation | every run on both netlists, four starts | 24 of 24, BIST included | P30 | met |
@@ -75,12 +96,13 @@ Open:
 
 ## Open items
 
-- Release 1.0: `make signoff` from a clean checkout is not run on the 39-entry design, so the
-  5-hour aim is not shown. The clock balance on the routed top costs two router passes over
-  the whole top after its first detailed routing, about 45 minutes each on P30.
-- Margins are small. The top's setup is +12.6 ps at sign-off and +12.5 ps flat, the hold +5.0
-  ps, and the clock spread across the hierarchy 89.8 ps against 100 ps. The top's clock slew is
-  57.5 ps against 60 ps.
+- The top's clock slew at TT on a clean build (80.087 ps on e4c5f58, limit 60 ps) and the top's
+  sign-off on the current flow, whose top (P31) has not finished routing (`runs/clock_slew_tt.rst`).
+- Release 1.0: one `make signoff` from a clean checkout, passing, in the 5-hour aim. The clock
+  balance on the routed top costs two router passes over the whole top after its first detailed
+  routing, about 45 minutes each on P30.
+- Margins on P30 are small. The top's setup is +12.6 ps at sign-off and +12.5 ps flat, the hold
+  +5.0 ps, and the clock spread across the hierarchy 89.8 ps against 100 ps.
 - The timing views carry no on-chip-variation derate (see `doc/integration.rst`). The
   reset check's random inputs ignore the interface's rules, and the flat-timing probe runs
   the tile alone. Two top and four tile mutants survive, answered by reading the RTL
