@@ -155,7 +155,9 @@ global route, gives its worst register clock pin at TT as 45.9 ps, a register fi
 ``rclk``; no flip-flop's clock pin is over 40 ps at TT. At SS the worst is tile 7's clock
 pin at 55.1 ps.
 
-Detailed routing started at 06:20. The routed ECO, with the repair's third call,
+Detailed routing ran from 06:20 to about 07:34 (14 threads, beside a CI run for most of
+it, peak 32.4 GB). Its passes ended with 22,729, 4,110, 3,108, 128, 8 and 0 markers
+at the end; the routed wire is 834,642 um. The routed ECO, with the repair's third call,
 the final report, the threshold ECO and the GDS, the setup ECO stage and sign-off have not
-run on P31 in this record, so whether the clock slew limit holds after routing, and
+finished on P31 in this record, so whether the clock slew limit holds after routing, and
 whether every other check still passes, is not known.

@@ -504,7 +504,7 @@ that decided something.
      - placement of e4c5f58's flow on T12's views, from an empty build; the tree onward at
        faaae1e
      - tourmalet_lsu
-     - tree and global route (0 overflow); detailed routing started, not finished in this record
+     - tree, global route (0 overflow) and detailed routing (0 markers); the routed ECO and later stages not finished in this record
      - +0.06 (global route)
      - 0
      - +15.0 (global route, the repair's margin)

@@ -24,8 +24,8 @@ places the top on T11's, and the two sign-off results differ (`runs/clock_slew_t
 The flow since commit faaae1e splits a small clock gate's far registers at the tree and strengthens
 the drivers of clock pins over a slew target at the tree, the global route and the routed ECO. Its
 top, run P31 on a clean build's tile and placement, has been read to its global route (setup +0.06 ps
-in the flow, no overflow); its detailed routing, routed ECO and sign-off have not finished, so the
-top's sign-off on the current flow is open. On P31's global route the worst register clock pin
+in the flow, no overflow) and detailed-routed with no marker; its routed ECO, final stages and
+sign-off have not finished, so the top's sign-off on the current flow is open. On P31's global route the worst register clock pin
 reads 45.9 ps at TT (a register file's clock pin; every flip-flop at most 40 ps), where the tree of
 e4c5f58 reads 72.1 ps on the same placement.
 
@@ -97,7 +97,7 @@ sign-off report are known here, and they are the two clock slew items above.
 ## Open items
 
 - The top's clock slew at TT on a clean build (80.087 ps on e4c5f58, limit 60 ps) and the top's
-  sign-off on the current flow, whose top (P31) has not finished routing (`runs/clock_slew_tt.rst`).
+  sign-off on the current flow, whose top (P31) has not finished its routed ECO (`runs/clock_slew_tt.rst`).
 - Release 1.0: one `make signoff` from a clean checkout, passing, in the 5-hour aim. The clock
   balance on the routed top costs two router passes over the whole top after its first detailed
   routing, about 45 minutes each on P30.
