@@ -157,7 +157,40 @@ pin at 55.1 ps.
 
 Detailed routing ran from 06:20 to about 07:34 (14 threads, beside a CI run for most of
 it, peak 32.4 GB). Its passes ended with 22,729, 4,110, 3,108, 128, 8 and 0 markers
-at the end; the routed wire is 834,642 um. The routed ECO, with the repair's third call,
-the final report, the threshold ECO and the GDS, the setup ECO stage and sign-off have not
-finished on P31 in this record, so whether the clock slew limit holds after routing, and
-whether every other check still passes, is not known.
+at the end; the routed wire is 834,642 um. That run ended with its session during the
+routed ECO.
+
+Detailed routing and the rest of the route recipe were then run again from P31's saved
+global-route database (``5_1_grt.odb``), with the flow's settings (14 threads for the
+router, 8 for the rest): ``do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc``, then
+``do-finish``, the threshold ECO and ``do-gds``, from 08:33 to 11:49. The router's passes
+gave the same marker counts as above. From its log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - P31
+   * - detailed routing
+     - 0 markers after six passes, 834,675 um of wire at the end of the stage
+   * - routed ECO, clock balance
+     - 109 cells new or resized, 182 nets routed again (919 markers in the first pass, 0
+       after six)
+   * - routed ECO, before its repairs (extracted)
+     - setup -88.89 ps, hold +0.73 ps (flow, with the ECO's margins)
+   * - register clock pins over 55 ps at SS, routed and extracted (the repair's third call)
+     - 0 of 8,883, worst 47.4 ps; no driver strengthened
+   * - routed ECO, repairs
+     - 12 buffers and 3 resized for slew and capacitance, 88 resized for setup (67 to
+       another threshold), 6 hold buffers; 96 cells, 247 nets routed again (2,419
+       markers in the first pass, 0 after seven)
+   * - routed ECO, time
+     - 5,406 s
+   * - threshold ECO (12 rounds, 25 ps window)
+     - 559 cells to SLVT; setup +15.03 ps, hold +5.18 ps in the flow's report
+
+The setup ECO stage, the views and sign-off (``make top-signoff``) had not finished on P31
+when this record was written, so whether sign-off's clock slew at TT holds after routing,
+and whether every other check still passes, is not known here. The worst register clock
+pin at SS on the extracted routed top, 47.4 ps, is under the 60 ps limit at TT, since a
+pin's slew at SS is at least its slew at TT; that reading is the flow's, not sign-off's.

@@ -301,7 +301,8 @@ that decided something.
      - e4c5f58
      - lsu_tile
      - ``make tile-views`` from an empty build: the clock-gate ECO's 32 swapped gates and its
-       report's figures equal T11's; sign-off not run
+       report's figures equal T11's; ``make tile-signoff`` at fb4d68b: SIGNOFF PASS, 28
+       checks, scan shift, four-state reset and floorplan checks pass
      - +12.48 (final report)
      - not read
      - +2.91 (final report)
@@ -504,12 +505,14 @@ that decided something.
      - placement of e4c5f58's flow on T12's views, from an empty build; the tree onward at
        faaae1e
      - tourmalet_lsu
-     - tree, global route (0 overflow) and detailed routing (0 markers); the routed ECO and later stages not finished in this record
-     - +0.06 (global route)
+     - tree, global route (0 overflow), detailed routing (0 markers), routed ECO (0 markers),
+       final report, threshold ECO (559 cells to SLVT) and GDS; detailed routing onward run
+       again from its saved global route; setup ECO stage and sign-off not finished in this record
+     - +15.03 (flow, after the threshold ECO)
      - 0
-     - +15.0 (global route, the repair's margin)
+     - +5.18 (flow, after the threshold ECO)
      - 0
-     - not run
+     - 0 (routed ECO), drc not run
      - not read
      - ``clock_slew_tt.rst``
    * - R1

@@ -23,11 +23,12 @@ places the top on T11's, and the two sign-off results differ (`runs/clock_slew_t
 
 The flow since commit faaae1e splits a small clock gate's far registers at the tree and strengthens
 the drivers of clock pins over a slew target at the tree, the global route and the routed ECO. Its
-top, run P31 on a clean build's tile and placement, has been read to its global route (setup +0.06 ps
-in the flow, no overflow) and detailed-routed with no marker; its routed ECO, final stages and
-sign-off have not finished, so the top's sign-off on the current flow is open. On P31's global route the worst register clock pin
-reads 45.9 ps at TT (a register file's clock pin; every flip-flop at most 40 ps), where the tree of
-e4c5f58 reads 72.1 ps on the same placement.
+top, run P31 on a clean build's tile and placement, has been built through its routed ECO, final
+report, threshold ECO and GDS: no routing marker, setup +15.03 ps and hold +5.18 ps in the flow's
+report, and its worst register clock pin 47.4 ps at SS on the extracted routed design (0 of 8,883
+over the repair's 55 ps target). P31's setup ECO stage, views and sign-off had not finished at this
+commit, so the top's sign-off on the current flow is open. On P31's global route the worst register
+clock pin reads 45.9 ps at TT, where the tree of e4c5f58 reads 72.1 ps on the same placement.
 
 The figures below are of tile T11 and top P30 (commit 2929f44's design and flow) unless a row names
 another run. The run records are `runs/clock_slew_tt.rst`, `runs/rebuild_39_entries.rst` and
@@ -38,7 +39,8 @@ Closed:
 - Tile T11 (39 store-buffer entries) gives `SIGNOFF PASS`, 28 checks with the locked limits
   compared, and its scan-shift, four-state reset and floorplan checks pass. A clean build of the
   tile here gave T11's clock-gate ECO figures again (32 gates swapped, setup +12.48 ps, hold
-  +2.91 ps in the flow's report); its sign-off run was not repeated.
+  +2.91 ps in the flow's report), and that tile (run T12) gives `SIGNOFF PASS` too, 28 checks,
+  with its scan-shift, four-state reset and floorplan checks passing (`make tile-signoff`).
 
 Open:
 
@@ -97,7 +99,8 @@ sign-off report are known here, and they are the two clock slew items above.
 ## Open items
 
 - The top's clock slew at TT on a clean build (80.087 ps on e4c5f58, limit 60 ps) and the top's
-  sign-off on the current flow, whose top (P31) has not finished its routed ECO (`runs/clock_slew_tt.rst`).
+  sign-off on the current flow: P31 is routed with its threshold ECO (worst register clock pin
+  47.4 ps at SS, extracted), and its setup ECO stage and sign-off have not finished (`runs/clock_slew_tt.rst`).
 - Release 1.0: one `make signoff` from a clean checkout, passing, in the 5-hour aim. The clock
   balance on the routed top costs two router passes over the whole top after its first detailed
   routing, about 45 minutes each on P30.
